@@ -12,29 +12,68 @@
     "rtl/hor_index.sv",
     "rtl/hor_stitch.sv",
     "rtl/hor_merge.sv",
+    "rtl/hor_ctrl_ahb.sv",
+    "rtl/hor_ctrl_core.sv",
     "rtl/hor_ctrl.sv",
     "rtl/hor.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "hor_tb",
-    "files": ["tb/hor_tb.sv"],
+    "files": [
+      "tb/hor_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/hor_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram7_64x256", "fakeram_32x46"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_64x256",
+    "fakeram_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/hor_func.sdc"]},
-  "goal": {"figure": "bench_hit_rate", "claimed": 0.99},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/hor_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hit_rate",
+    "claimed": 0.99
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

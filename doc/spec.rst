@@ -123,8 +123,9 @@ Bits     Field       Meaning
 
 A lane sends the records of one block in non-decreasing offset order,
 with ``last`` set on the final one. A block with no matches is sent as a
-single record with ``empty`` set, whose other fields are ignored and
-which ends the block as ``last`` does. A lane sends a block only after
+single record with ``empty`` set and the block's ``slot``, whose offset,
+pattern and ``last`` fields are ignored and which ends the block as
+``last`` does. A lane sends a block only after
 that block's descriptor has been accepted, and sends its own blocks in
 sequence order, one block after the other.
 

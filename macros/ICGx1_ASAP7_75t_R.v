@@ -3,20 +3,20 @@
 // ----------------------------------------------------------------
 
 module ICGx1_ASAP7_75t_R (
-    input  logic CLK,
-    input  logic ENA,
-    input  logic SE,
-    output logic GCLK
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
 );
 
-    logic enable_latched;
+  logic enable_latched;
 
-    // Enable latch, open while the clock is low
-    always_latch begin
-        if (!CLK)
-            enable_latched = ENA | SE;
-    end
+  // Enable latch, open while the clock is low
+  always_latch begin
+    if (!CLK)
+      enable_latched = ENA | SE;
+  end
 
-    assign GCLK = CLK & enable_latched;
+  assign GCLK = CLK & enable_latched;
 
 endmodule

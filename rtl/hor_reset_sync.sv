@@ -3,26 +3,26 @@
 // ----------------------------------------------------------------
 
 module hor_reset_sync (
-    input  logic clock,
-    input  logic reset_in_n,
-    input  logic test_mode,
-    output logic reset_out_n
+  input  logic clock,
+  input  logic reset_in_n,
+  input  logic test_mode,
+  output logic reset_out_n
 );
 
-    logic first_stage;
-    logic second_stage;
+  logic first_stage;
+  logic second_stage;
 
-    // Asynchronous assert, release after two edges
-    always_ff @(posedge clock or negedge reset_in_n) begin
-        if (!reset_in_n) begin
-            first_stage  <= 1'b0;
-            second_stage <= 1'b0;
-        end else begin
-            first_stage  <= 1'b1;
-            second_stage <= first_stage;
-        end
+  // Asynchronous assert, release after two edges
+  always_ff @(posedge clock or negedge reset_in_n) begin
+    if (!reset_in_n) begin
+      first_stage  <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage  <= 1'b1;
+      second_stage <= first_stage;
     end
+  end
 
-    assign reset_out_n = test_mode ? reset_in_n : second_stage;
+  assign reset_out_n = test_mode ? reset_in_n : second_stage;
 
 endmodule
