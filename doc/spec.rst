@@ -2,9 +2,9 @@
 .. spec.rst    Rombowline-HOR block specification
 .. ----------------------------------------------------------------
 
-=====================================
+==================================
 Rombowline-HOR block specification
-=====================================
+==================================
 
 1 Design
 ========
@@ -16,255 +16,294 @@ block on their own record link. The block buffers the records of each
 lane in a two-port SRAM, stitches the matches that straddle each block
 boundary from the boundary vectors that the lanes report, and emits one
 stream of 64-bit file-offset hits in block sequence order and offset
-order. It is implemented flat as the level ``hor`` in ASAP7 at
-850 MHz at the SS corner (0.63 V, 100 C).
+order. It is implemented flat as the level ``hor`` in ASAP7 at 850 MHz
+at the SS corner (0.63 V, 100 C), with 19 SRAM macros.
+
+What is seen at the ports and registers is specified in the
+Rombowline-HOR interface specification, which holds the port list, the
+link formats, the register map and the behaviour at the ports. The pin
+placement, port budgets, hand-off views and test access are given in the
+Rombowline-HOR integration notes.
 
 The design has one sizing parameter, ``PATTERNS``, the number of pattern
-slots, from 48 to 64. Section 10 records the value chosen from the first
-synthesis.
+slots, from 48 to 64. It is a parameter of ``hor`` and is set to 64
+(section 10).
 
 1.1 Units
 ---------
 
 The units are listed in the following table.
 
-==================  =====  =====================================================
+==================  =====  =========================================================
 Unit                Count  Function
-==================  =====  =====================================================
+==================  =====  =========================================================
 ``hor_lane``        16     record port register, 128-entry record FIFO in a
-                           two-port SRAM, prefetch, delivery by slot and channel
-``hor_boundary``    1      boundary port register, write queue, P and S SRAMs,
-                           part presence flags
-``hor_index``       1      descriptor port register, prefix sum, base SRAM,
-                           slot state table and slot grant
-``hor_stitch``      1      reads P(N) and S(N+1), aligns them by pattern
-                           length, walks the straddle matrix, straddle FIFO
-``hor_merge``       1      two delivery channels, ordering decision, base add,
-                           output skid register
-``hor_ctrl``        1      AHB-Lite slave on hclk, register bridge, length table
-                           and counters on core_clk
-==================  =====  =====================================================
+                           two-port SRAM, empty-buffer bypass, 3-entry prefetch,
+                           delivery by slot and channel against credits
+``hor_boundary``    1      boundary port register as a 2-entry write queue, the P
+                           and S vector SRAMs, read arbitration, part presence
+                           flags
+``hor_index``       1      descriptor port register, running base, base SRAM,
+                           slot table, slot release and ``desc_ready``
+``hor_stitch``      1      boundary load, straddle matrix, two result registers,
+                           column walk, 4-entry straddle FIFO, walk frontier
+``hor_merge``       1      two delivery channels with staging FIFOs and credits,
+                           ordering decision, base read-ahead, offset check, base
+                           add, output skid register
+``hor_ctrl``        1      ``hor_ctrl_ahb`` (AHB-Lite slave and the ``hclk`` side
+                           of the register bridge) and ``hor_ctrl_core`` (the core
+                           side, length table, ERRORS and counters)
+wrappers                   ``hor_ram_128x64``, ``hor_ram_64x256``,
+                           ``hor_ram_32x46``, ``hor_clock_gate``, ``hor_sync``,
+                           ``hor_reset_sync``
+==================  =====  =========================================================
 
-2 Ports
-=======
+2 Port registers
+================
 
-Every port is registered at the block edge. Between a pin and its
-flip-flop there is at most that register's own enable, with these
-exceptions: each ready output and ``hit_valid`` is gated by the
-synchronized core reset, and ``hit_ready`` drives the enables of the
-output skid register.
+Every port is registered at the block edge, so that the port budgets hold
+for any placement of the units behind the port registers. Between a pin
+and its flip-flop there is at most that register's own enable, which for
+``rec_valid`` and ``desc_valid`` also drives the clock gate of the port
+register. The lane and the block index keep their valid pins away from
+their ready flip-flops, so each ready flip-flop assumes that a beat is
+taken whenever it is high. The exceptions are the following:
 
-The ports are listed in the following table.
+1. Each ready output and ``hit_valid`` is the AND of its flip-flop and the
+   synchronized core reset. The reset synchronizer clears asynchronously,
+   so no transfer is accepted once ``core_rst_n`` has fallen.
+2. ``hit_ready`` drives the load enables of the 2-entry output skid
+   register, its valid and full flags, and the two event flags of the hit
+   counters (``event_hit`` and ``event_straddle``). The merge pipeline
+   stalls on the registered full flag, so ``hit_ready`` goes no further.
+3. The AHB-Lite address-phase inputs (``hsel``, ``haddr``, ``htrans``,
+   ``hsize``, ``hwrite`` and ``hready``) pass through the address decode
+   into the registered ``hrdata``, ``hreadyout`` and ``hresp`` and into
+   the slave's own state. The reads of ID, INFO and STATE need this to
+   answer with no wait state. ``hwdata`` goes straight into the bridge
+   write-data register.
+4. ``core_rst_n`` reaches the asynchronous clear of the reset
+   synchronizer, and in test mode the core reset net. ``hresetn`` is the
+   synchronous reset of the slave's flip-flops and also holds back a
+   bridge request (section 6.2).
 
-===================  =====  ===  =======  ======================================
-Port                 Width  Dir  Clock    Function
-===================  =====  ===  =======  ======================================
-``core_clk``         1      in            core clock, 850 MHz
-``core_rst_n``       1      in            core reset, active low
-``rec_valid``        16     in   core     record valid, bit k is lane k
-``rec_ready``        16     out  core     record ready, bit k is lane k
-``rec_data``         1024   in   core     lane k in bits 64k+63 to 64k
-``bnd_valid``        1      in   core     boundary beat valid
-``bnd_ready``        1      out  core     boundary beat ready
-``bnd_data``         256    in   core     one half of one boundary vector
-``bnd_slot``         5      in   core     block slot of the beat
-``bnd_part``         2      in   core     which half of which vector
-``desc_valid``       1      in   core     descriptor valid
-``desc_ready``       1      out  core     descriptor ready (slot grant)
-``desc_data``        64     in   core     block descriptor
-``hit_valid``        1      out  core     hit valid
-``hit_ready``        1      in   core     hit ready
-``hit_data``         64     out  core     file-offset hit
-``hclk``             1      in            AHB-Lite clock, 400 MHz
-``hresetn``          1      in            AHB-Lite reset, active low
-``hsel``             1      in   hclk     slave select
-``haddr``            12     in   hclk     byte address
-``htrans``           2      in   hclk     transfer type
-``hwrite``           1      in   hclk     write
-``hsize``            3      in   hclk     transfer size
-``hwdata``           32     in   hclk     write data
-``hready``           1      in   hclk     bus ready
-``hreadyout``        1      out  hclk     slave ready
-``hrdata``           32     out  hclk     read data
-``hresp``            1      out  hclk     ERROR response
-``scan_en``          1      in            scan shift enable
-``test_mode``        1      in            test mode (reset bypass)
-``scan_in``          16     in            scan chain inputs
-``scan_out``         16     out           scan chain outputs
-===================  =====  ===  =======  ======================================
+3 Pipeline
+==========
 
-Every valid/ready link transfers one beat on a rising ``core_clk`` edge
-at which both valid and ready are high. A sender must hold valid and
-the beat stable until the transfer, and the block's readies may rise
-and fall at any time. The scan ports drive 0 at ``scan_out`` until the
-flow stitches the chains.
-
-3 Link formats
-==============
-
-3.1 Record
-----------
-
-A record describes one match found wholly inside one block, or marks a
-block with no matches. Its fields are listed in the following table.
-
-=======  ==========  =======================================================
-Bits     Field       Meaning
-=======  ==========  =======================================================
-15:0     offset      offset of the match's last byte within the
-                     decompressed block
-21:16    pattern     pattern ID
-31:22                reserved, ignored
-36:32    slot        block slot
-61:37                reserved, ignored
-62       last        last record of the block
-63       empty       empty-block record: the block has no matches
-=======  ==========  =======================================================
-
-A lane sends the records of one block in non-decreasing offset order,
-with ``last`` set on the final one. A block with no matches is sent as a
-single record with ``empty`` set and the block's ``slot``, whose offset,
-pattern and ``last`` fields are ignored and which ends the block as
-``last`` does. A lane sends a block only after
-that block's descriptor has been accepted, and sends its own blocks in
-sequence order, one block after the other.
-
-3.2 Boundary beat
------------------
-
-Each block has two 512-bit boundary vectors, the prefix-end vector P and
-the suffix-begin vector S. Pattern slot p owns bits 8p+7 to 8p of each.
-Bit k-1 of P's field is set when the block ends with the first k bytes of
-the pattern, and bit j-1 of S's field is set when the block begins with
-the last j bytes of the pattern, for k and j from 1 to 8. A beat carries
-one half of one vector of the block in slot ``bnd_slot``, as the following
-table gives. Fields of patterns at or above ``PATTERNS`` are ignored.
-
-============  ======  =================================
-``bnd_part``  Vector  Bits of the vector in ``bnd_data``
-============  ======  =================================
-0             P       255:0   (patterns 0 to 31)
-1             P       511:256 (patterns 32 to 63)
-2             S       255:0
-3             S       511:256
-============  ======  =================================
-
-Every block sends all four parts exactly once, including the first and
-last blocks of a file. Its S parts are sent before its first record and
-its P parts after its last record. Beats of different blocks may
-interleave, and the boundary link never waits for the record links.
-
-3.3 Descriptor
---------------
-
-A descriptor gives the next block in sequence order. Its fields are
-listed in the following table.
-
-=======  ============  ======================================================
-Bits     Field         Meaning
-=======  ============  ======================================================
-15:0     length_m1     decompressed length of the block minus one
-                       (1 to 65,536 bytes)
-19:16    lane          lane that scans the block
-20       first         first block of a file
-21                     reserved, ignored
-63:22    file_offset   file offset of the block's first byte, used when
-                       ``first`` is set
-=======  ============  ======================================================
-
-The descriptor accepted as the n-th since the core reset ended (n from
-0) is block n, in slot n mod 32. The first descriptor after a core reset
-is taken as the first of a file whatever its ``first`` bit says.
-
-3.4 Hit
--------
-
-A hit reports one match by the file offset of its last byte. Its fields
-are listed in the following table.
-
-=======  ==========  ======================================================
-Bits     Field       Meaning
-=======  ==========  ======================================================
-47:0     offset      file offset of the match's last byte
-53:48    pattern     pattern ID
-54       straddle    the match straddles the boundary into this block
-59:55    slot        block slot
-63:60                zero
-=======  ==========  ======================================================
-
-4 Operation
-===========
-
-4.1 Base offsets
-----------------
-
-The base of block n is ``file_offset`` for the first block of a file, and
-base(n-1) + length(n-1) otherwise, modulo 2 to the 42nd. The hit offset
-is base plus the offset within the block, as a 48-bit sum.
-
-4.2 Straddle matches
---------------------
-
-Each pattern slot p has a length L(p) in the length table (section 7).
-Patterns are 1 to 9 bytes long, and a value of 0, 1, or more than 9
-gives no straddle match. For the boundary from block n-1 to block n,
-where n is not the first block of a file, a straddle hit of pattern p
-ends at offset j-1 of block n for every j from 1 to 8 for which
-k = L(p) - j lies from 1 to 8, bit j-1 of S(n)'s field p is set and bit
-k-1 of P(n-1)'s field p is set. Where block n is the first of a file, the
-boundary is suppressed and has no straddle hits. A length-table write
-takes effect from the next boundary whose vectors the stitch unit loads,
-and a boundary already loaded uses the table as it was at its load.
-
-A block must be at least 8 bytes long unless it is the last of its file,
-so that a match straddles at most one boundary. A shorter block that is
-not the last of its file (known when the next descriptor arrives without
-``first``) is counted in SHORT_BLOCKS and sets ERRORS.short. It is
-stitched on both sides as any other block, and a match that spans it
-into a third block is not reported.
-
-4.3 Output order
-----------------
-
-Blocks retire in sequence order. The hits of block n are its straddle
-hits (those of the boundary into it) and its records other than
-empty-block records, merged as follows. The straddle hits are taken in
-increasing offset and, at equal offsets, increasing pattern ID. The
-records are taken in the order in which they arrived. At each step the
-head straddle hit goes first when its offset is at most the head
-record's offset, else the head record goes. The remaining straddle hits
-follow the block's last record.
-
-A record or straddle hit whose offset is not below the block's length is
-dropped, counted in OFFSET_ERRORS and sets ERRORS.offset. A dropped
-record that carries ``last`` still ends its block.
-
-4.4 Slot grant
---------------
-
-The slot of block n is free for block n+32 only when all of the following
-have happened: block n has retired, all four of its boundary parts have
-been written, S(n) has been read by the stitch of the boundary into n or
-that boundary was suppressed, and P(n) has been read by the stitch of the
-boundary out of n or that boundary was suppressed. ``desc_ready`` stays
-low until the slot of the next block is free. Because the boundary out of
-block n is judged only once descriptor n+1 has arrived, the slot of the
-last block sent stays held until a further descriptor comes.
-
-A boundary beat for a slot whose block has not been granted, or a second
-beat of one part, is a protocol error. The beat is accepted and written,
-and the stitch result of that slot is undefined.
-
-4.5 Performance
+3.1 Record path
 ---------------
 
-The output sustains one hit per cycle across block boundaries when the
-output is ready and the retiring block has buffered records, for blocks
-that average at least 4 output hits, since the boundary link carries at
-most one block per 4 cycles. A block with no hits costs one decision
-cycle. With its block retiring, nothing ahead of it and the output ready,
-a record is handed out on the hit link within 8 rising ``core_clk`` edges
-of its handshake on the record link.
+The latency of a record is counted in rising ``core_clk`` edges from its
+transfer on the record link to its transfer on the hit link. With its
+block retiring, nothing ahead of it and the output ready, a record loads
+the registers listed in the following table.
+
+====  ==============================================================  ================
+Edge  Register loaded                                                 Unit
+====  ==============================================================  ================
+0     port register, at the record transfer                           ``hor_lane``
+1     head of the prefetch buffer, through the empty-buffer bypass    ``hor_lane``
+2     delivery register of the lane                                   ``hor_lane``
+3     staging FIFO head of the channel, from the registered 16:1      ``hor_merge``
+      select of the delivery registers
+4     decision register, with the block's base and length             ``hor_merge``
+5     add register, after the offset check and base add               ``hor_merge``
+6     output skid register, ``hit_valid`` rises                       ``hor_merge``
+7     transfer on the hit link                                        (receiver)
+====  ==============================================================  ================
+
+The record takes 7 edges against the bound of 8. The spare edge is kept
+for one repeater stage on the delivery path of a far lane, between its
+delivery register and the channel select. Such a stage would lengthen the
+credit loop from 4 edges to 5 and need a staging FIFO of 6 entries. The
+RTL has no repeater stage, so no other stage may be added on this path
+without giving up that option.
+
+A record that finds its lane's buffer in use passes through the SRAM.
+It is written one edge after its port register, read when it reaches the
+head of the FIFO, captured in the SRAM read register and then inserted
+into the prefetch buffer. Reads in flight hold a place in the prefetch
+buffer, so it never overflows, and its 3 entries let the lane deliver
+one record per cycle.
+
+3.2 Boundary path
+-----------------
+
+Boundary n, from block n-1 to block n, is loaded once block n is in the
+slot table, the two halves of P(n-1) and of S(n) are present and a result
+register is free. When the last of those four beats is a P beat and both
+vector SRAMs are free, the boundary reaches the straddle FIFO as the
+following table gives, counted from the transfer of that beat.
+
+====  ====================================================================
+Edge  Step
+====  ====================================================================
+0     beat taken into a write-queue entry
+1     beat written to its SRAM, part flag set
+2     reads of both halves of P and S requested
+3     first half of P and of S read
+4     first halves captured in the vector registers, second halves read
+5     second halves captured
+6     straddle matrix formed into a result register (the load)
+7     first non-empty column selected into the column register
+8     column enters emission, frontier updated
+9     first straddle hit, or the done marker, at the straddle FIFO
+====  ====================================================================
+
+The merge can take the entry at edge 10. A boundary costs about 4 cycles
+of load when the SRAMs are free and max(1, s) cycles of walk for s
+straddle hits.
+
+3.3 Rate
+--------
+
+The decision takes one record or straddle hit per cycle. A block ends on
+its last-flagged or empty-block record, and the channels swap in the
+cycle in which that record is taken (section 5, rule 3), so a block
+boundary costs no extra cycle. Each lane prefetches three records, so two
+consecutive blocks on one lane need no bubble. The merge reads the base
+of the current block and of the three after it ahead of time, so a swap
+never waits for the base SRAM. The stitch spends 4 cycles on each vector
+SRAM per block (2 writes and 2 reads) and walks a boundary in
+max(1, s) cycles, and the boundary link brings one block per 4 cycles at
+most. The resulting rate is given in the Rombowline-HOR interface
+specification, section 3.5.
+
+4 Units
+=======
+
+4.1 Lane
+--------
+
+The port register keeps the 29 bits of a record that are used (empty,
+last, slot, pattern and offset) and is loaded under its own clock gate.
+Behind it the 128-entry FIFO sits in a ``hor_ram_128x64``, whose write
+and read ports both run on ``core_clk``. The ready flip-flop is high
+while fewer than 128 records would be held in the SRAM, counting a
+record that may arrive in the current cycle. When nothing is buffered or
+in flight, the bypass writes a record from the port register straight
+into the prefetch buffer, so that records stay in order.
+
+Delivery is controlled per channel by an open flag, a slot tag and a
+3-bit credit count. A grant from the merge opens the channel for one slot
+with the credits that it carries, and single credits of the same slot add
+to the count. The head of the prefetch buffer is delivered on a channel
+when its slot matches that channel's open tag and a credit is left. The
+block's end record (last or empty) closes the channel. The delivery
+register holds 24 bits (empty, end, pattern and offset) and a valid bit
+for each channel.
+
+4.2 Boundary unit
+-----------------
+
+The two entries of the write queue are the boundary port register, each
+loaded straight from the pins under its own enable. ``bnd_ready`` is
+high while at most one entry will be full. Each SRAM is written from
+whichever entry targets it, so a P beat and an S beat can be written in
+the same cycle. Reads from the stitch unit have priority, but a read
+first yields one cycle to a queued write to the same SRAM, so that the
+stitch tends to read while the incoming beats go to the other SRAM. A
+part flag rises at the edge that writes its word, and it clears one edge
+after the slot is freed. A write wins over a release in the same cycle.
+
+4.3 Block index
+---------------
+
+A descriptor waits in the port register until the base SRAM is free,
+since reads from the merge go first. It is then written, with its base
+and lane, into the slot table and the ``hor_ram_32x46`` at the slot of
+``next_sequence``, which then increments. The base is the descriptor's
+``file_offset`` for the first block of a file, or for the first block
+after reset, and the running base otherwise. The running base is formed
+in the same cycle by a 16-bit add of the length and a carry select of the
+upper 26 bits. The incrementer of the upper bits carries a keep
+attribute, because synthesis would otherwise chain it to the low add as
+one 42-bit ripple.
+
+The slot table holds, for each of the 32 slots, the first flag, the
+length minus one and the lane, and the flags granted, retired, P consumed
+and S consumed. Slots are freed in sequence order, each when all of its
+flags are set and its four parts are present. The ready flip-flop counts
+the blocks held, including one that may be arriving, and stays low while
+32 are held. It also falls for one cycle when the merge announces a base
+read while a descriptor may wait in the port register. A short block is
+found when the next descriptor is written without the first flag.
+
+4.4 Stitch unit
+---------------
+
+The stitch unit loads boundary n, which joins P(n-1) to S(n), once
+``next_sequence`` has passed block n. Where block n is the first of a
+file, the boundary is suppressed. It takes a result register with an
+empty column mask, reads no vector and uses no length, and it walks as a
+lone done marker. Otherwise the unit waits for parts 0 and 1 of block
+n-1 and parts 2 and 3 of block n, reads the two halves of P and of S
+(each SRAM on its own), and captures each half in a gated vector register
+in the cycle after its read. In the cycle after the last capture, and
+when a result register is free, it forms the 8 x ``PATTERNS`` straddle
+matrix into that register. That edge is the load of the boundary, and the
+only edge at which the length table is sampled. P(n-1) and S(n) are
+reported consumed one edge later, also for a suppressed boundary. The
+first boundary after reset reports only S, since no block precedes it.
+
+Matrix bit (column c, pattern p) is set when pattern p ends at offset c
+of block n. It is bit c of field p of S(n) AND bit L(p)-c-2 of field p of
+P(n-1), which is bit c of the reversed P field shifted right by 9-L(p).
+The shift is a per-field mux on the length from the table. An 8-bit mask
+of the non-empty columns is formed with the matrix.
+
+The walk has two stages. The column fetch takes the lowest column left in
+the result register's mask and selects its ``PATTERNS`` bits through a
+16:1 select (8 columns of 2 result registers) into the column register.
+The emission stage pushes one set bit per cycle into the straddle FIFO,
+lowest pattern first, found by a log-depth prefix OR. A log-depth tree
+that flags two or more set bits marks the column's end. The last hit of a
+boundary and its done marker are pushed in the same cycle. The walk
+advances only while the FIFO holds at most 2 entries, judged before the
+merge's pop, so the pop never reaches the walk. The 4-entry FIFO is kept
+in order from its head, and the pop selects between two next states that
+are formed before it.
+
+4.5 Merge front
+---------------
+
+Channel c serves the blocks whose sequence number has parity c. Each
+channel keeps the sequence number of the block that it fills. Once that
+block is in the slot table, the channel looks up the block's lane and
+grants that lane its free staging entries. The registered 16:1 select
+takes the chosen lane's delivery register into the staging FIFO, which
+is a head register and 4 entries behind it. A record is written to the
+entries whenever the head is occupied, so the pop reaches only the head
+and the pointers. When an end record enters, the channel moves on to the
+block two ahead. The credit loop (pop, credit message, lane count, lane
+delivery register, staging FIFO) takes 4 edges, one less than the
+FIFO's 5 entries.
+
+The decision serves the current block, whose sequence number is held in a
+counter, through that block's channel head, the straddle FIFO head and
+the walk frontier, following the rules of section 5. It stalls while the
+output skid register is full or the base of the current block has not
+yet arrived. The merge reads the bases of the current block and the
+three after it from the base SRAM into four entries, one read at a time
+through a 3-cycle pipeline, and precomputes the upper half plus one of
+each base. The decision register copies the base, that upper half and
+the length of its block, so that the add stage needs no select. The add
+stage drops a record or straddle hit whose offset exceeds the length
+minus one, and adds the base with a carry select. Its register feeds the
+2-entry output skid register.
+
+4.6 Control unit
+----------------
+
+``hor_ctrl_ahb`` runs on ``hclk``. It decodes each transfer in its
+address phase, answers ID, INFO and STATE itself, and passes every core
+register access, including writes to read-only core registers, to the
+register bridge. ``hor_ctrl_core`` runs on ``core_clk``. It makes the
+access, and holds the length table, ERRORS, the six counters (each behind
+its own clock gate), the read-data register and the HITS snapshot. It
+also keeps the flag ``core_active``, which the core reset clears and
+which is passed to ``hclk`` for STATE. The register bridge between the
+two is described in section 6.1.
 
 5 Merge front and stitch rules
 ==============================
@@ -272,206 +311,459 @@ of its handshake on the record link.
 The rules below fix the ordering machinery. They are checked by the
 message model and the merge-front model in ``model/``.
 
-1. The stitch unit runs at most one boundary ahead of the merge front.
-   Each straddle entry carries its block slot, and after the last entry
-   of a boundary the walk pushes a done marker of that slot, also for a
-   boundary with no straddle hits or a suppressed one.
-2. The stitch publishes its walk frontier (slot and offset), and every
-   straddle entry of that slot below that offset is already in the
-   straddle FIFO. The decision takes a straddle hit only when the channel
-   head of the current block is present or that block's end record has
-   been taken, and takes a record at offset o only once the straddle head
-   is of a later offset, or the frontier of the current slot has passed
-   o, or the done marker of the current slot is at the head.
-3. The end record of a block is taken in order but the block retires, and
-   the channels swap, only when the done marker of its slot is at the
-   straddle head and no straddle entry of that slot remains. Where that
+1. The stitch unit walks at most one boundary ahead of the merge front.
+   It counts the boundaries whose walk has started and whose done marker
+   the merge has not yet popped, and starts a new walk only while that
+   count is at most 1. The walk of the boundary into block n therefore
+   starts only once block n-2 has retired, and the straddle FIFO holds
+   entries of the retiring block and the next one only. Loading is not
+   bound by this rule, so two loaded boundaries can wait in the result
+   registers and a third in the vector registers. Each straddle entry
+   carries its block slot, and with the last hit of a boundary the walk
+   pushes a done marker of that slot, also for a boundary with no
+   straddle hits or a suppressed one.
+2. The stitch publishes its walk frontier (slot and offset). Every
+   straddle hit of that slot below that offset is already in the straddle
+   FIFO, and an offset of 8 stands for all of them. The decision takes a
+   straddle hit of the current block only when the channel head of that
+   block is present or its end record has been taken. It takes a record
+   at offset o only when the straddle head is a hit of the current block
+   at a later offset, or when no such hit is at the head and the frontier
+   of the current slot has passed o, or when the done marker of the
+   current slot is at the head. An empty-block record is taken only with
+   that done marker at the head.
+3. The end record of a block is taken in order, but the block retires,
+   and the channels swap, only when the done marker of its slot is at the
+   straddle head and no straddle hit of that slot remains. Where that
    holds in the cycle in which the end record is taken, the swap happens
    in that same cycle.
-4. Each delivery channel keeps one pool of credits, equal to its staging
-   FIFO's free entries less the records in flight. When a channel is
-   pointed at a new block, the grant of the old block is withdrawn (each
-   credit is tagged with the slot it serves, and a lane ignores credits
-   of another slot), the new block's lane receives the current free
-   count, and every later pop sends its credit to the lane of the block
-   that the channel now serves.
-5. A block's slot is released only under the rule of section 4.4.
+4. When a channel is pointed at a block whose descriptor has been taken,
+   it sends that block's lane a grant with the slot and the number of
+   staging entries free after this cycle's pop. Each later pop sends one
+   credit, tagged with the slot, to that lane. The end record closes the
+   lane's grant, so credits that arrive later or carry another slot are
+   ignored. Pops between the end record's arrival and the next grant send
+   no credit, and they are counted in the next grant.
+5. A block's slot is freed only under the rule of the Rombowline-HOR
+   interface specification, section 3.4.
 
 6 Clocks, resets and modes
 ==========================
 
-6.1 Clocks
-----------
+6.1 Clocks and the register bridge
+----------------------------------
 
-``core_clk`` runs at 850 MHz (1.176 ns) and clocks everything but the
-AHB-Lite slave. ``hclk`` runs at up to 400 MHz (2.5 ns) and is
-asynchronous to ``core_clk``. Both clocks must run while either reset is
-asserted. Only the register bridge crosses between the clocks, as a
-four-phase request and acknowledge handshake through 2-flop
-synchronizers, with the address, control and data registers loaded one
-cycle before the request or acknowledge rises and held until the
-handshake has ended.
+``core_clk`` clocks everything but ``hor_ctrl_ahb``, which runs on
+``hclk``. Only the register bridge crosses between the two clocks, as a
+four-phase request and acknowledge handshake. For a core register access
+the ``hclk`` side loads the address (``haddr[8:2]``), the write flag and
+``hwdata`` into its bridge registers one edge before it raises the
+request, and only when the previous handshake has ended, which is when
+its request is low and the acknowledge is seen low. The core side makes
+the access in the first cycle in which it sees the request, loads its
+read-data register at that edge, and raises the acknowledge one edge
+later. The ``hclk`` side then ends the transfer, takes the read data and
+drops the request, and the core drops the acknowledge when it sees the
+request low.
+
+Four 2-flop synchronizers (``hor_sync``) serve the bridge. They carry
+the request to ``core_clk``, and the acknowledge, ``core_active`` and
+``hresetn`` (the bridge's own reset) to ``hclk``. The bridge address,
+control and data registers and the core read-data register are not
+reset, and each is held stable while the other side samples it, so that a
+reset of one domain does not change data that the other domain is
+taking. Every path between the clocks gets a ``set_max_delay
+-ignore_clock_latency`` of one ``core_clk`` period (1,176 ps) and a
+``set_false_path -hold``, and no clock group is used.
 
 6.2 Resets
 ----------
 
-Each reset is asserted asynchronously and must be held low for at least
-16 ``hclk`` cycles (40 ns) with both clocks running, which covers every
-clock, pipeline and handshake that it clears. The reset behaviour is
-given in the following table.
+The core reset is synchronized by ``hor_reset_sync``, whose two
+flip-flops are cleared asynchronously by ``core_rst_n`` and release its
+output after two ``core_clk`` edges. Every core unit takes that output
+as a synchronous reset, since the kit's scan flip-flop has no
+asynchronous reset, and it also gates the readies and ``hit_valid``.
+Payload registers behind a valid flag are not reset. Clock-gate enables
+are forced on during reset, so that every gated register is cleared. The
+stitch's vector registers clear through an AND at their inputs, and its
+result registers load the matrix of the cleared vectors, which is zero
+from the second reset edge. The synchronizer always gives at least two.
 
-=================  ===============================================================
-Event              Behaviour
-=================  ===============================================================
-``core_rst_n`` low Every record, boundary and descriptor ready and ``hit_valid``
-                   fall at once and stay low. All core state is cleared, the
-                   length table to 0 and the counters to 0. A bridge access
-                   pending when the reset asserts ends with ERROR, and every
-                   AHB-Lite access to a core register until STATE.core_reset
-                   reads 0 gets ERROR. The AHB-Lite slave keeps running.
-``core_rst_n``     The readies rise within 4 ``core_clk`` cycles.
-rises              STATE.core_reset clears within 3 ``hclk`` cycles after that.
-``hresetn`` low    The AHB-Lite slave's own flip-flops are reset at the next
-                   ``hclk`` edge. The core keeps running. A bridge request that
-                   was raised before ``hresetn`` was sampled low completes in
-                   the core and its acknowledge is dropped. No request is
-                   raised at or after an edge at which ``hresetn`` is low.
-``hresetn`` rises  An access in the first ``hclk`` cycle after the release is
-                   taken.
-=================  ===============================================================
+The slave's own flip-flops are reset synchronously by ``hresetn``
+itself, which the AHB system releases synchronously to ``hclk``, so an
+access in the first cycle after the release is taken. The bridge's
+request and load flags are reset by the synchronized copy, which follows
+``hresetn`` two edges late on both assertion and release. It is a plain
+2-flop synchronizer rather than a reset synchronizer, so that ``hresetn``
+is used only synchronously. Because that copy lags, a request is kept from
+rising by ``hresetn`` itself. A request raised before the reset stays up
+until the copy arrives, so the core always sees it and makes the access
+once. The core's read-data register loads only outside the core reset, so
+that a reset after the acknowledge leaves the data that ``hclk`` is about
+to take.
 
-The AHB-Lite system releases ``hresetn`` synchronously to ``hclk``. The
-bridge uses a copy of ``hresetn`` synchronized in two ``hclk`` stages.
-``core_rst_n`` is synchronized by a reset synchronizer whose output
-asserts asynchronously and releases after two ``core_clk`` edges. Clock
-gate enables are forced on while the core is in reset, so that every
-gated register is cleared.
+The behaviour at the ports and the minimum reset lengths are given in
+the Rombowline-HOR interface specification, section 8.
 
 6.3 Modes
 ---------
 
-The two modes are ``func`` and ``shift``. In ``shift``, ``test_mode``
-and ``scan_en`` are 1, every clock gate is open and both clock ports run
-at 100 MHz. ``test_mode`` bypasses each reset synchronizer, so that the
-synchronized reset follows its port.
+The two modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
+``scan_en`` are 1, every clock gate is open and both clock ports run at
+100 MHz. ``test_mode`` bypasses the reset synchronizer, so that the core
+reset follows ``core_rst_n``. The flow leaves ``scan_en`` and
+``test_mode`` free, so that shift paths get hold repair, and the sign-off
+modes set them by case analysis. Hold is timed in both modes at the FF
+corner.
 
-6.4 Scan
---------
+6.4 Scan and clock gating
+-------------------------
 
-Every flip-flop is scanned except the first stage of each synchronizer
-and the asynchronous-reset flip-flops of the reset synchronizers. There
-are 16 chains, 15 on ``core_clk`` and 1 on ``hclk``, stitched by location
-after placement.
+Every flip-flop is a scan flip-flop except the first stage of each of the
+four synchronizers and the two asynchronous-reset flip-flops of the reset
+synchronizer. No chain mixes clocks or ends on a synchronizer's first
+stage. The chains are stitched by location after placement, and their
+number, clocks and lengths are given in the Rombowline-HOR integration
+notes, section 7.
 
-7 Registers
-===========
+The clock gates are the kit's ``ICGx1_ASAP7_75t_R`` behind
+``hor_clock_gate``, with the test enable tied to ``scan_en``. They are
+listed in the following table.
 
-The AHB-Lite slave decodes ``haddr[11:0]`` and accepts 32-bit transfers
-only. A transfer of another size, to an unaligned or unmapped address,
-or to a core register while the core is in reset gets a two-cycle ERROR
-response and has no effect. ID, INFO and STATE are held in the ``hclk``
-domain and answer with no wait state. The others are core registers,
-reached over the bridge with wait states. Writes to read-only registers
-are ignored with OKAY. The registers are listed in the following table.
+================  ==========  ======================================================
+Unit              Gates       Registers gated
+================  ==========  ======================================================
+``hor_lane``      3 each      port register, SRAM read register, prefetch buffer
+                              and delivery register
+``hor_index``     2           port register, slot table and running base
+``hor_stitch``    6           four vector halves, two result registers
+``hor_merge``     6           two staging FIFOs, four base entries
+``hor_ctrl``      7           length table, one for each of the six counters
+Total             69
+================  ==========  ======================================================
 
-============  ===========  ====  ======  ==========================================
-Address       Name         Type  Domain  Contents
-============  ===========  ====  ======  ==========================================
-0x000         ID           RO    hclk    0x484F5201
-0x004         INFO         RO    hclk    [7:0] PATTERNS, [15:8] 16 lanes,
-                                         [23:16] 32 slots
-0x008         STATE        RO    hclk    [0] core_reset: the core is in reset
-0x010         ERRORS       W1C   core    [0] offset, [1] short
-0x014         CLEAR        WO    core    write 1 to [0] to clear every counter
-0x020         HITS_LO      RO    core    hits emitted, bits 31:0; a read
-                                         snapshots bits 47:32
-0x024         HITS_HI      RO    core    [15:0] the snapshot of bits 47:32
-0x028         RECORDS      RO    core    records accepted on the record links
-0x02C         STRADDLES    RO    core    straddle hits emitted
-0x030         BLOCKS       RO    core    blocks retired
-0x034         OFFSET_ERR   RO    core    records and straddle hits dropped
-0x038         SHORT        RO    core    short blocks inside a file
-0x100+4p      LENGTH[p]    RW    core    [3:0] length of pattern p, for
-                                         p below PATTERNS
-============  ===========  ====  ======  ==========================================
+6.5 Timing constraints
+----------------------
 
-Counters are 32 bits wide, HITS 48 bits, and wrap. Where requests meet
-on one register in one cycle, the outcome is as follows. A CLEAR write
-wins over a counter increment in the same cycle, and that increment is
-lost. An error event wins over an ERRORS write that clears the same bit.
-A LENGTH write that meets a stitch load takes effect at the next load.
+Clock uncertainty is 35 ps for setup and 8 ps for hold on both clocks,
+with hold also checked at the FF corner. Cells and nets are derated by
+5% early and late, and the SRAM masters by 10%, since they have a typical
+view only. ``core_rst_n`` is asynchronous and gets the same bound as the
+crossings. LVT is the main cell flavour and SLVT serves repair only, at
+most 28% of cells. The port budgets, drivers and loads are given in the
+Rombowline-HOR integration notes, section 5, and the IR-drop limit in
+section 8.
+
+7 Memories
+==========
+
+The 19 macros are listed in the following table. Each sits behind a
+wrapper module, and simulation uses the project's own behavioural model
+of each master in ``macros/``. The IR power is the figure used for static
+IR analysis.
+
+====================  ======================  =====  ==========================================  ========
+Wrapper               Master                  Count  Use                                         IR power
+====================  ======================  =====  ==========================================  ========
+``hor_ram_128x64``    ``fakeregfile_128x64``  16     record FIFO, write and read ports on        2.0 mW
+                                                     ``core_clk``
+``hor_ram_64x256``    ``fakeram7_64x256``     2      P and S vectors, word 2 x slot + half       3.0 mW
+``hor_ram_32x46``     ``fakeram_32x46``       1      base (42 bits) and lane (4 bits) per slot   0.5 mW
+====================  ======================  =====  ==========================================  ========
+
+The kit gives these masters one typical view (0.7 V, 25 C), with a
+clock-to-output delay of 218 ps, and it serves both corners. Every SRAM
+output is therefore registered before any logic. The stitch's vector
+registers are the one exception, with only the reset AND in front of
+them. Timing figures through the SRAMs are estimates. The 64x256 SRAMs
+have one port, and the boundary unit arbitrates it (section 4.2). The
+32x46 SRAM has one port, and the merge's reads go before descriptor
+writes (section 4.3).
 
 8 Unit interfaces
 =================
 
 The units meet at the interfaces below. Widths are given for
-``PATTERNS`` = 64, and every signal is driven from a register unless
-the table says otherwise.
+``PATTERNS`` = 64. The column "Driven by" says whether a signal comes
+from a register, from logic in the same cycle, or straight from an SRAM
+output. A pulse with a slot is carried on two signals, the pulse and its
+``_slot`` companion (for example ``slot_release`` and
+``slot_release_slot``).
 
-8.1 Index to stitch, boundary and merge
----------------------------------------
+8.1 Block index and merge front
+-------------------------------
 
-==========================  ========  =========  ========================================
-Signal                      Width     From, to   Meaning
-==========================  ========  =========  ========================================
-``slot_granted``            32        index      slot holds a granted block
-``slot_first``              32        index      the slot's block is the first of a file
-``slot_length_m1``          32 x 16   index      the slot's length minus one
-``next_sequence``           6         index      sequence number of the next descriptor,
-                                                 mod 64
-``part_present``            32 x 4    boundary   part written since the slot's grant
-``slot_release``            1 + 5     index      pulse and slot: slot freed, presence
-                                                 flags of the slot clear
-``p_consumed``              1 + 5     stitch     pulse and slot: P read or suppressed
-``s_consumed``              1 + 5     stitch     pulse and slot: S read or suppressed
-``block_retire``            1 + 5     merge      pulse and slot: block retired
-==========================  ========  =========  ========================================
+==========================  ======  ============  ============  ========================================
+Signal                      Width   From, to      Driven by     Meaning
+==========================  ======  ============  ============  ========================================
+``next_sequence``           6       index, merge  register      sequence number of the next descriptor,
+                                                                mod 64
+``slot_lane``               128     index, merge  register      lane of slot s in bits 4s+3 to 4s
+``slot_length_m1``          512     index, merge  register      length minus one of slot s in bits
+                                                                16s+15 to 16s
+``base_read_next``          1       merge, index  logic         a base read is issued in the next cycle
+``base_read``               1 + 5   merge, index  register      base SRAM read of that slot this cycle
+``base_read_data``          46      index, merge  SRAM          lane and base, the cycle after the read,
+                                                                taken into gated registers with no logic
+``block_retire``            1 + 5   merge, index  register      pulse and slot, block retired
+==========================  ======  ============  ============  ========================================
 
-8.2 Stitch to merge
--------------------
+``next_sequence`` increments at the edge that writes the descriptor into
+the slot table and the base SRAM. That is one edge after the descriptor
+transfer, or later while a merge read holds the SRAM. The slot table's
+entries for that slot change at the same edge. A channel may grant a
+block as soon as ``next_sequence`` has passed it. ``next_sequence`` also
+goes to the stitch unit. The index also has ``slot_granted`` (32) as an
+output, which no other unit reads.
 
-==========================  ========  ===============================================
-Signal                      Width     Meaning
-==========================  ========  ===============================================
-``straddle_valid``          1         straddle FIFO not empty
-``straddle_done``           1         head is the done marker of its slot
-``straddle_slot``           5         slot of the head entry
-``straddle_offset``         3         offset of the head hit within the block
-``straddle_pattern``        6         pattern of the head hit
-``straddle_pop``            1         from merge: pop the head
-``frontier_slot``           5         slot that the walk is on
-``frontier_offset``         4         every straddle hit of that slot with a lower
-                                      offset is in the FIFO (8: all)
-``frontier_valid``          1         the frontier is meaningful
-==========================  ========  ===============================================
+8.2 Block index, boundary unit and stitch unit
+----------------------------------------------
 
-8.3 Control
+==========================  ======  =================  ============  ========================================
+Signal                      Width   From, to           Driven by     Meaning
+==========================  ======  =================  ============  ========================================
+``slot_first``              32      index, stitch      register      the slot's block is the first of a
+                                                                     file, valid once ``next_sequence``
+                                                                     has passed it
+``part_present``            128     boundary, index    register      bit 4s+part, part written since slot
+                                    and stitch                       s was last freed
+``slot_release``            1 + 5   index, boundary    register      pulse and slot, slot freed
+``p_consumed``              1 + 5   stitch, index      register      pulse and slot, P read or suppressed
+``s_consumed``              1 + 5   stitch, index      register      pulse and slot, S read or suppressed
+``p_read_request``          1       stitch, boundary   register      read of the P SRAM wanted
+``p_read_address``          6       stitch, boundary   register and  word 2 x slot + half, from the load
+                                                       decrement     counter less one
+``p_read_grant``            1       boundary, stitch   logic         the P read is issued this cycle
+``p_read_data``             256     boundary, stitch   SRAM          P word, the cycle after the grant
+``s_read_request``          1       stitch, boundary   register      read of the S SRAM wanted
+``s_read_address``          6       stitch, boundary   register      word 2 x slot + half
+``s_read_grant``            1       boundary, stitch   logic         the S read is issued this cycle
+``s_read_data``             256     boundary, stitch   SRAM          S word, the cycle after the grant
+==========================  ======  =================  ============  ========================================
+
+``part_present`` is one flat vector rather than an array of 32 x 4, so
+that it can be indexed by a variable in the four-state simulation. A
+flag rises at the edge that writes its word. ``slot_release`` is sampled
+by the boundary unit at the next edge, and that slot's flags clear there.
+The next grant of the slot is written two or more edges after the pulse,
+so the stitch never sees stale flags for a reused slot. ``p_consumed``
+and ``s_consumed`` may pulse in the same cycle for different slots, and
+the first boundary after reset pulses only ``s_consumed``. A request
+stays high until the grant of its second half.
+
+8.3 Stitch unit and merge front
+-------------------------------
+
+==========================  ======  ============  ==================================================
+Signal                      Width   Driven by     Meaning
+==========================  ======  ============  ==================================================
+``straddle_valid``          1       register      straddle FIFO not empty
+``straddle_done``           1       register      the head is the done marker of its slot
+``straddle_slot``           5       register      slot of the head entry
+``straddle_offset``         3       register      offset of the head hit within the block
+``straddle_pattern``        6       register      pattern of the head hit
+``straddle_pop``            1       logic         from merge, pop the head at this edge
+``frontier_valid``          1       register      the frontier holds a walked column
+``frontier_slot``           5       register      slot that the walk is on
+``frontier_offset``         4       register      every straddle hit of that slot below this offset
+                                                  is in the FIFO, 8 for all
+==========================  ======  ============  ==================================================
+
+``straddle_pop`` is the merge's decision itself, so that a straddle hit
+can be taken in every cycle. It is high only while ``straddle_valid`` is
+high, and the FIFO updates its head at the edge at which it is high. The
+frontier is set to the slot and offset of each column as it enters
+emission, or to offset 8 for a done marker alone, and to offset 8 when
+the done marker is pushed. ``frontier_valid`` rises with the first column
+after reset and stays high.
+
+8.4 Lanes and merge front
+-------------------------
+
+==========================  ======  ============  ==================================================
+Signal                      Width   From, to      Meaning
+==========================  ======  ============  ==================================================
+``deliver_valid``           32      lanes, merge  bit 2k+c, lane k delivers on channel c
+``deliver_record``          384     lanes, merge  lane k in bits 24k+23 to 24k, empty (23), end
+                                                  (22), pattern (21:16), offset (15:0)
+``credit_valid``            2       merge, lanes  one message for each channel in this cycle
+``credit_grant``            2       merge, lanes  the message is a grant, else a single credit
+``credit_lane``             8       merge, lanes  lane of channel c's message in bits 4c+3 to 4c
+``credit_slot``             10      merge, lanes  slot of channel c's message in bits 5c+4 to 5c
+``credit_amount``           6       merge, lanes  credits of a grant (free staging entries) in
+                                                  bits 3c+2 to 3c
+``rec_accepted``            16      lanes, top    a record entered lane k's port register
+==========================  ======  ============  ==================================================
+
+Every signal in this table comes from a register. The credit messages
+are broadcast to all lanes, and each lane takes those with its own number.
+
+8.5 Control and events
+----------------------
+
+==========================  ============  ==========  ============================================
+Signal                      Width         From        Meaning
+==========================  ============  ==========  ============================================
+``length_table``            4 x PATTERNS  ctrl        L(p) in bits 4p+3 to 4p, to the stitch
+``event_hit``               1             merge       a hit was transferred on the hit link
+``event_straddle``          1             merge       that hit had ``straddle`` set
+``event_block``             1             merge       a block retired (the ``block_retire`` flag)
+``event_offset_error``      1             merge       a record or straddle hit was dropped
+``event_short``             1             index       a short block was found
+``event_records``           5             top         records taken in the cycle before, 0 to 16
+==========================  ============  ==========  ============================================
+
+Every event signal comes from a register, and the control unit takes it
+at the next edge.
+
+9 Floorplan and clocking
+========================
+
+9.1 Outline
 -----------
 
-==========================  ===========  ============================================
-Signal                      Width        Meaning
-==========================  ===========  ============================================
-``length_table``            4 x PATTERNS from ctrl: L(p) in bits 4p+3 to 4p
-``event_hit``               1            from merge: a hit left on the hit link
-``event_straddle``          1            from merge: that hit was a straddle hit
-``event_block``             1            from merge: a block retired
-``event_offset_error``      1            from merge: a record or straddle hit dropped
-``event_short``             1            from index: a short block was found
-``event_records``           5            from top: records accepted this cycle
-==========================  ===========  ============================================
+The outline is a square of side S with its northeast corner notched
+out, 0.4 S wide and 0.35 S tall, for the cluster's pattern-table block.
+The core lies a margin m of 1.08 um inside the die on every side, so it
+is an L of area (S - 2m)^2 - 0.14 S^2. S is chosen so that the cells and
+macros of section 10 fill 52% of that L, which gives
 
-9 Test and verification
-=======================
+    S = (4m + sqrt(16 m^2 - 3.44 (4 m^2 - A / 0.52))) / 1.72
 
-The testbench is self-checking against a scoreboard written from this
-specification, and the Python reference model in ``model/`` gives the
-same hit stream for a traffic description. The workload run keeps every
-lane busy with blocks of 4 to 20 hits and prints ``FIGURE hit_rate``
-over the window in which the output is ready and the retiring block has
-buffered records. The latency run prints ``FIGURE record_latency``.
+for a cell and macro area A. S is rounded up to a multiple of 1.08 um
+(20 sites and 4 rows), and the notch corner is rounded to 0.54 um. The
+first floorplan gives the figures in the following table.
+
+==================================  ============
+Quantity                            Value
+==================================  ============
+core needed at 52%                  25,888.6 um2
+side, exact                         176.02 um
+side S                              176.04 um
+notch from x                        105.84 um
+notch from y                        114.48 um
+L-shaped core                       25,912.7 um2
+utilization of the core             0.520
+==================================  ============
+
+In the database the die is the bounding square. The notch, from
+(105.84, 114.48) to the northeast corner, gets a hard placement blockage
+and routing obstructions on M1 to M7. The hand-off abstract describes the
+L instead, as the integration notes give in section 3.
+
+9.2 Macros
+----------
+
+The macros are placed by script from the data flow, each found by its
+master and matched to its lane or unit by its instance name. Every pin of
+these masters lies on the west edge of the master, so orientation MY
+turns the pins east and R0 keeps them west.
+The placement is listed in the following table, in micrometres from the
+southwest corner of the die.
+
+====================  ================  ================  ======  ================================
+Macros                x                 y                 Orient  Place
+====================  ================  ================  ======  ================================
+lanes 0, 2, 4, 6, 8   8.00 to 16.36     rows below        MY      west bank, west column
+lanes 1, 3, 5, 7, 9   36.36 to 44.72    rows below        R0      west bank, east column
+lanes 10, 11          56.02, 84.38      14.02 to 47.62    MY, R0  south bank, first pair
+lanes 12, 13          96.67, 125.03     14.02 to 47.62    MY, R0  south bank, second pair
+lanes 14, 15          137.32, 165.68    14.02 to 47.62    MY, R0  south bank, third pair
+P vector SRAM         56.02 to 89.27    54.00 to 100.80   MY      west of the stitch channel
+S vector SRAM         125.77 to 159.02  54.00 to 100.80   R0      east of the stitch channel
+index SRAM            93.76 to 99.84    118.51 to 129.71  R0      inner corner of the L
+====================  ================  ================  ======  ================================
+
+The west bank holds lanes 0 to 9 in five rows, lanes 0 and 1 at the
+north. The rows start at y = 140.88, 106.03, 71.23, 36.43 and 1.63 um
+and are 33.6 um tall, spread evenly over the height of the die. The
+lanes of a bank face each other in pairs across a 20 um channel that
+holds those lanes' pointer, prefetch and delivery logic. The channel
+width follows from its contents (about 1,200 um2 of cells, the SRAM
+input hold buffers and about 1,000 macro pins) at no more than 60% local
+density. An 8 um strip is left along the west edge for the record and
+boundary port registers, and a 14 um strip below the south bank for the
+south port registers and the control unit. The 11.3 um gap between the
+banks holds the clock root. The P and S SRAMs face each other across a
+36.5 um channel for the stitch unit. The index SRAM is placed at the inner
+corner of the L with its pins toward the merge front. The hit pins lie on
+the east edge just below the notch, so the hit output register is placed
+there, close to both pin positions of the late change.
+
+9.3 Blockages and taps
+----------------------
+
+Soft blockages 5 um deep keep the placer out of both ends of each lane
+channel, where global routing would otherwise overflow. Buses that cross
+a macro do so on M5, M6 and M7, since the macros obstruct M1 to M4.
+Tap cells, also used as end caps, are placed every 25 um with a 2 um halo
+around each macro.
+
+9.4 Power grid
+--------------
+
+The grid is listed in the following table. Nothing is routed above M7,
+and the M7 straps are the block's supply pins.
+
+=========  ========  =========  ==============================================
+Layer      Width     Pitch      Role
+=========  ========  =========  ==============================================
+M1, M2     0.018 um  0.54 um    rails along the cell rows
+M5         0.12 um   5.4 um     core straps
+M6         0.288 um  5.4 um     core straps
+M7         0.544 um  10.8 um    core straps and supply pins
+M5         0.12 um   2.16 um    straps over each SRAM, from its M4 rails to M6
+=========  ========  =========  ==============================================
+
+The SRAM grids keep a 2 um halo. The M6 to M7 vias are placed at a cut
+pitch of 0.078 um, since the tool's default arrays break the deck's via
+spacing.
+
+9.5 Clock trees
+---------------
+
+The ``core_clk`` pin, and with it the root of the tree, is at the south
+edge in the gap between the two banks. The tree is built of
+``BUFx12_ASAP7_75t_L`` with sink clustering and balanced levels, on M4
+to M7, with its trunks estimated on M5. The SRAM clock pins are taken off
+the ``core_clk`` net before the tree is built, because the tool would
+otherwise give them a tree of their own and clock them early. Once the
+register tree exists, each SRAM gets a buffer of the same master as the
+leaf buffer of the nearest flip-flop that is clocked straight from the
+port, fed from that leaf buffer's input, so that it is clocked with the
+registers. ``hclk`` gets a small tree of its own from its pin on the
+south edge. After the trees are built, the port budgets are read again
+against the mean clock arrival at the registers, and the port registers
+on all three edges are kept within the sign-off port-register skew of
+that mean.
 
 10 Size
 =======
 
-The planned size is about 48,000 cells. Section 10 is completed from
-the first synthesis.
+The first synthesis at ``PATTERNS`` = 64 gave 45,618 cells (Yosys,
+mapped to the kit's cells with the hierarchy kept), with 5,788 um2 of
+cell area and 7,675 um2 of macro area. The cells are listed by unit in
+the following table, beside the first estimate.
+
+=====================  =========  ==============  =========
+Unit                   Instances  First estimate  Synthesis
+=====================  =========  ==============  =========
+``hor_lane``           16         17,600          16,378
+``hor_stitch``         1          9,000           10,887
+``hor_merge``          1          4,500           5,327
+``hor_index``          1          1,500           4,752
+``hor_boundary``       1          700             4,528
+``hor_ctrl``           1          3,000           3,454
+``hor`` own cells      1                          287
+``hor_reset_sync``     1                          5
+Total                                             45,618
+=====================  =========  ==============  =========
+
+The block index and the boundary unit came out far above their estimate,
+since their slot table and write queue are wide flip-flop arrays (21
+bits for each of 32 slots, and two 263-bit queue entries with the write
+select behind them). ``PATTERNS`` can only lower the count, so it stays
+at 64, the top of its range and the value nearest the 48,000 cells of
+the requirements. The planned size is corrected to about 46,000 cells,
+and no logic is added to reach 48,000.

@@ -1,0 +1,222 @@
+.. ----------------------------------------------------------------
+.. integration.rst    Chip integration notes for Rombowline-HOR
+.. ----------------------------------------------------------------
+
+==================================
+Rombowline-HOR integration notes
+==================================
+
+Rombowline-HOR is hardened flat as one level, ``hor``, in ASAP7 and is
+delivered to the scan cluster as a hard block with an L-shaped outline.
+Its northeast corner is left free for the cluster's pattern-table block.
+The design is given in the Rombowline-HOR block specification and the
+ports and registers in the Rombowline-HOR interface specification.
+
+1 Clocks
+========
+
+The block takes two clocks, listed in the following table. It generates
+no clock and divides none.
+
+============  ===========  ===========  ==========  ========================================
+Clock         Functional   Scan shift   Pin         Relation
+============  ===========  ===========  ==========  ========================================
+``core_clk``  850 MHz      100 MHz      south edge  clocks all but the AHB-Lite slave
+``hclk``      up to        100 MHz      south edge  asynchronous to ``core_clk``, any phase
+              400 MHz                               and frequency ratio
+============  ===========  ===========  ==========  ========================================
+
+Both clocks must run while either reset is asserted. Only the register
+bridge crosses between them, inside the block, so the parent needs no
+relation between the two clocks. The port budgets of section 5 are
+counted from the mean clock arrival at the block's port registers, and
+the block's timing model gives that insertion delay for each clock.
+
+2 Resets
+========
+
+``core_rst_n`` resets the core and ``hresetn`` the AHB-Lite slave. Each
+may be asserted at any time, alone or with the other and in any order.
+``core_rst_n`` may also be released at any time, since it is synchronized
+inside the block. ``hresetn`` must be released synchronously to ``hclk``,
+and it is timed as an AHB-Lite input. Each must be held for the minimum
+length given in the Rombowline-HOR interface specification, section 8.4,
+with both clocks running.
+
+A core reset clears the LENGTH registers, so software must write them
+again before traffic that needs straddle hits, and the first descriptor
+after the reset starts a file. Until STATE.core_reset reads 0, every
+access to a core register is answered with ERROR. An ``hresetn`` alone
+leaves the core, its traffic and its registers as they are. In scan
+shift ``test_mode`` bypasses the core reset synchronizer, so
+``core_rst_n`` then acts on the core directly.
+
+3 Outline and pins
+==================
+
+The outline is a square with its northeast corner notched out, 0.4 of
+the side wide and 0.35 of the side tall. Its side and the notch corner
+are derived in the Rombowline-HOR block specification, section 9.1. The
+hand-off abstract gives the L-shaped outline as an OVERLAP polygon and
+obstructs only the L, on M1 to M7. The parent can therefore place the
+pattern-table block in the notch and reach pins on the notch floor. The
+block uses no layer above M7.
+
+The pins are listed in the following table. Positions are in micrometres
+from the southwest corner of the die. Pins that are listed together
+alternate between the two layers given, and they are spread evenly over
+the span given.
+
+=====  ===============================================  =====  ========  ==============================
+Edge   Ports, in order                                  Pins   Layers    Span
+=====  ===============================================  =====  ========  ==============================
+west   records of lanes 0 to 5, the boundary link,      1,321  M4, M6    y 174.44 down to 1.60,
+       records of lanes 6 to 15                                          about 7.6 pins per um
+south  ``scan_en``, ``test_mode``, ``scan_in``,         34     M5, M7    x 1.60 to 44.37
+       ``scan_out``
+south  ``core_rst_n``, ``core_clk``                     2      M5, M7    x 49.37 and 50.37
+south  descriptor link                                  66     M5, M7    x 54.37 to 89.07
+south  ``hclk``, ``hresetn`` and the AHB-Lite slave     88     M5, M7    x 94.58 to 172.84
+east   hit link                                         66     M4, M6    y 112.48 down to 102.48
+=====  ===============================================  =====  ========  ==============================
+
+The record pins of lane k are ``rec_valid[k]``, ``rec_ready[k]`` and
+``rec_data`` bits 64k to 64k+63, in that order. The hit pins lie on the
+east edge just below the notch, 2 to 12 um below the level of the notch
+floor.
+
+4 Late change
+=============
+
+The top-level floorplan revision moves the host DMA engine. It moves the
+66 pins of the hit link from the east edge to the notch floor, the
+north-facing edge inside the notch, at its east end on M5. It also
+tightens two budgets of section 5, the descriptor input delay and the
+hit output delay. The revision awaits its owner's approval after netlist
+freeze, so both revisions of the block are delivered.
+
+The late change is made by a script on the frozen routed database of the
+base revision. The clock tree stays as routed, with its buffers, clock
+gates and their placement, and the macros stay in place. Data cells may
+be added, resized or moved, up to 3% of the instances, and any flip-flop
+added joins an existing clock leaf and scan chain. The RTL is unchanged,
+the 8-edge record latency holds, and the result is proved equivalent to
+the frozen RTL. The hit output register sits by the east edge just below
+the notch, so the new pins are a short reach from it.
+
+5 Port budgets
+==============
+
+A budget is the part of the clock period that the parent takes outside
+the block. It is counted from the mean arrival of the clock at the
+block's port registers of that clock, not from the clock pin. An input
+delay of 470 ps means that the data reaches the pin 470 ps after the
+clock edge reaches the port registers on average. An output delay of
+530 ps means that the parent needs 530 ps from the pin to its own
+register, counted to the next edge at that same mean arrival. The parent
+must time these ports against its clock at the block's clock pin plus
+the block's insertion delay. The block keeps its port registers within
+the sign-off port-register skew of their mean.
+
+The budgets are listed in the following table, in picoseconds. Minimum
+delays are 0 for every port. The requirements give no budget for
+``desc_ready`` and ``hit_ready``, so each takes the figure of the record
+links in its direction.
+
+==============================================  ========  =====  ======  =============
+Ports                                           Clock     Input  Output  Late change
+==============================================  ========  =====  ======  =============
+``rec_valid``, ``rec_data``, ``bnd_valid``,     core_clk  470            unchanged
+``bnd_data``, ``bnd_slot``, ``bnd_part``
+``rec_ready``, ``bnd_ready``                    core_clk         530     unchanged
+``desc_valid``, ``desc_data``                   core_clk  494            input 588
+``desc_ready``                                  core_clk         530     unchanged
+``hit_ready``                                   core_clk  470            unchanged
+``hit_valid``, ``hit_data``                     core_clk         470     output 612
+``hresetn`` and the AHB-Lite inputs             hclk      1,125          unchanged
+``hreadyout``, ``hrdata``, ``hresp``            hclk             1,125   unchanged
+``core_rst_n``, ``scan_en``, ``test_mode``,     core_clk  470            unchanged
+``scan_in[14:0]``
+``scan_out[14:0]``                              core_clk         470     unchanged
+``scan_in[15]``                                 hclk      470            unchanged
+``scan_out[15]``                                hclk             470     unchanged
+every port, in scan shift                       both      4,000  4,000   unchanged
+==============================================  ========  =====  ======  =============
+
+``core_rst_n`` is asynchronous, and its paths inside the block are also
+bounded by one ``core_clk`` period. Every input is timed as driven by a
+``BUFx2_ASAP7_75t_L`` and every output as loaded with 5 fF.
+
+6 Hand-off views
+================
+
+Each revision, the base one and the late change, is delivered with the
+views listed in the following table.
+
+============  ==============================================================
+View          Contents
+============  ==============================================================
+GDS           layout of the block
+LEF           abstract with the L-shaped outline, the pins, the M7 supply
+              straps and obstructions over the L on M1 to M7
+Liberty       timing model of the ports at the slow and fast corners
+netlist       gate-level Verilog, with the scan chains stitched
+SPEF          parasitics of the routed block
+SDC           constraints of the functional and scan shift modes
+============  ==============================================================
+
+The late change also comes with a comparison that shows the clock
+network identical in both revisions, and with the count of instances
+added, resized or moved.
+
+7 Scan
+======
+
+The block has 16 scan chains, stitched by location after placement. The
+chains are listed in the following table, with their lengths in the first
+placement.
+
+=========  ==========  ===================================  ============
+Chains     Clock       Ports                                Flip-flops
+=========  ==========  ===================================  ============
+0 to 14    core_clk    ``scan_in[k]``, ``scan_out[k]``      578 or 579
+15         hclk        ``scan_in[15]``, ``scan_out[15]``    61
+=========  ==========  ===================================  ============
+
+In scan shift ``scan_en`` and ``test_mode`` are 1 and both clocks run at
+100 MHz. ``scan_en`` selects the scan inputs of every flip-flop and is the
+test enable of every clock gate, so every gated clock runs during shift.
+``test_mode`` bypasses the core reset synchronizer. In functional mode
+both are 0. The kit's scan flip-flop has only an inverted output, so every
+chain inverts at each flip-flop, and the test pattern tool must trace each
+chain with its inversions. Six flip-flops are not scanned: the first
+stages of the four synchronizers and the two flip-flops of the reset
+synchronizer.
+
+8 Power and IR drop
+===================
+
+The supply pins are the block's M7 straps, and the parent's M8 straps
+connect to them. For the block's own static IR analysis the sources are
+points on the M7 straps where the parent's M8 straps cross them, not the
+whole straps. The SRAMs draw the powers given in the Rombowline-HOR block
+specification, section 7.
+
+The block's own static drop, from those points to every cell and macro,
+is held to 3% of the supply on each rail (VDD and VSS). In the chip the
+parent's grid adds its own drop down to those points, and the two drops
+add. The chip's IR-drop limit must therefore be shared between the
+levels, and the parent's share is the chip's limit less the block's 3%.
+The parent's M8 straps must cross the block's M7 straps at the pitch that
+the block's analysis assumed, or the analysis must be run again.
+
+9 Estimates
+===========
+
+The kit gives the three SRAM masters a typical view only, which serves
+both the slow and the fast corner. Every timing figure of a path that
+starts or ends at an SRAM pin is therefore an estimate, and so are the
+block's timing model where it depends on such paths and its clock
+insertion delay to the SRAM clock pins. The IR-drop figures rest on the
+given SRAM powers rather than on a model of the macros, and they are
+estimates too.
