@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------
+# hor_func.sdc    Functional mode constraints
+# ----------------------------------------------------------------
+
+# ----------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------
+
+create_clock -name core_clk -period 1176 [get_ports core_clk]
+create_clock -name hclk     -period 2500 [get_ports hclk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ----------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------
+
+# The flow leaves scan_en and test_mode free, so that shift paths get hold
+# repair. Sign-off holds both off in this mode.
+if {![info exists ::hor_flow]} {
+    # Functional mode: scan shift off
+    set_case_analysis 0 [get_ports scan_en]
+    # Functional mode: reset synchronizers not bypassed
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# ----------------------------------------------------------------
+# Port budgets (ps)
+# ----------------------------------------------------------------
+
+set budget(record_in)      470
+set budget(record_out)     530
+set budget(descriptor_in)  494
+set budget(descriptor_out) 530
+set budget(hit_in)         470
+set budget(hit_out)        470
+set budget(ahb)            1125
+set budget(other)          470
+
+source constraints/hor_common.sdc

@@ -1,0 +1,30 @@
+# ----------------------------------------------------------------
+# break_floorplan.tcl    Broken copy of the placed design
+# ----------------------------------------------------------------
+
+# Lane 0's SRAM is turned to face the die edge, a record pin is moved to the
+# south edge and one cell is put in the notch. check_floorplan must fail it.
+
+read_db $::env(HOR_ODB)
+set block [ord::get_db_block]
+set side  [[$block getDieArea] xMax]
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64" && [regexp {lane\D*0\D} [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient R0
+        $inst setPlacementStatus FIRM
+    }
+}
+
+place_pin -pin_name {rec_data[0]} -layer M5 -location {20 0} -force_to_die_boundary
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "BUFx2_ASAP7_75t_L"} {
+        $inst setLocation [expr {$side - 5000}] [expr {$side - 5000}]
+        break
+    }
+}
+
+file mkdir [file dirname $::env(HOR_BROKEN)]
+write_db $::env(HOR_BROKEN)
