@@ -7,7 +7,9 @@ BUILD   := build
 SIGNOFF := signoff run signoff/hor.toml
 THREADS ?= 8
 
-.PHONY: all ci bench lint signoff model-test clean
+.PHONY: all ci bench lint signoff model-test xprop xprop-fails clean
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 all: bench
 
@@ -16,15 +18,28 @@ all: bench
 # ------------------------------------------------------------------
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
-	    $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-	    macros/*.v --top-module hor
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL $(RTL) macros/*.v --top-module hor
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 model-test:
 	python3 -m pytest -q model/
+
+# Four-state reset check in Icarus: no control output unknown after both resets.
+$(BUILD)/xprop/xprop.vvp: tests/xprop/hor_xprop_tb.sv $(RTL) $(wildcard macros/*.v)
+	@mkdir -p $(@D)
+	iverilog -g2012 -o $@ -s hor_xprop_tb $^ 2>$(BUILD)/xprop/compile.log || { cat $(BUILD)/xprop/compile.log; exit 1; }
+
+xprop: $(BUILD)/xprop/xprop.vvp
+	vvp -n $< | tee $(BUILD)/xprop/xprop.log
+	grep -q '^XPROP PASS' $(BUILD)/xprop/xprop.log
+
+# The same check must fail when no reset is applied.
+xprop-fails: $(BUILD)/xprop/xprop.vvp
+	vvp -n $< +skip_reset > $(BUILD)/xprop/skip_reset.log
+	grep -q '^XPROP FAIL' $(BUILD)/xprop/skip_reset.log
+	@echo "the four-state check failed without reset, as it must"
 
 # ------------------------------------------------------------------
 # Flow and models
@@ -37,7 +52,7 @@ model-test:
 # Continuous integration
 # ------------------------------------------------------------------
 
-ci: model-test bench
+ci: lint xprop xprop-fails model-test bench
 
 clean:
 	rm -rf $(BUILD)/*
