@@ -45,13 +45,22 @@
   "bench": {
     "top": "hor_tb",
     "files": [
+      "tb/hor_tb_pkg.sv",
+      "tb/hor_tb_ahb.sv",
       "tb/hor_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=slots",
+      "+test=resets",
+      "+test=registers",
+      "+test=ordering"
     ]
   },
   "spec": "doc/spec.rst",
