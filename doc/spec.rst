@@ -767,3 +767,336 @@ select behind them). ``PATTERNS`` can only lower the count, so it stays
 at 64, the top of its range and the value nearest the 48,000 cells of
 the requirements. The planned size is corrected to about 46,000 cells,
 and no logic is added to reach 48,000.
+
+11 Ordering models
+==================
+
+Record ordering across lanes, channels and slots is the main job of the
+block, so its protocol is checked by two Murphi models before and beside
+the RTL. The message model ``model/hor_messages.m`` covers the slot
+grant, the boundary vectors, the lane buffers, the stitch and
+retirement as messages with no clock. The merge-front model
+``model/hor_merge.m`` covers the merge front and the column walk cycle by
+cycle. Both are built at the smallest size at which requests collide,
+with 2 lanes and 3 slots, so that slots are used again and two blocks
+share a lane.
+
+``make model`` translates each model with rumur (Debian package
+``rumur``, v2025.02.02), compiles the C with ``cc -O2 -mcx16`` and runs
+it on 4 threads. It fails when a model reports an error or runs past
+five minutes. It is not part of CI. ``make model-counterexamples`` runs
+the faulty variants of section 11.4 and writes their traces.
+
+11.1 Results
+------------
+
+The results of ``make model`` are listed in the following table. The
+times are for the check alone. Translation and compilation add about
+25 s for each model, and the whole target takes about 3 min 10 s.
+
+==============  ===========  =============  ========  ========
+Model           States       Rules fired    Time      Result
+==============  ===========  =============  ========  ========
+message         6,430,779    26,084,708     76 s      no error
+merge front     8,230,363    29,541,226     96 s      no error
+==============  ===========  =============  ========  ========
+
+The properties are checked as listed in the following table. A deadlock
+is a state in which no rule changes the state, which rumur reports by
+default. Every other step of either model adds a record, a beat, a
+descriptor, a credit or a retirement, so a state from which no block
+can retire leads to such a state. A one-off run of the merge-front
+model with two liveness properties (block 0 and block 3 each retire
+again from every state) also passed, in 391 s.
+
+====================  ===================================================  ===================================================
+Property              Message model                                        Merge-front model
+====================  ===================================================  ===================================================
+Ownership             every beat, record and stitch read belongs to the    every record written to a staging FIFO belongs to
+                      block that holds the slot, the retiring block        the block that the channel serves, the prefix
+                      holds its slot, a lane buffer holds only its own     vector is read while its block holds the slot
+                      blocks in flight
+Data                  the stitch reads the P word of block n-1 and the     the staging FIFO is never written while full, and
+                      S word of block n, never an unwritten or stale word  credits never exceed its free entries
+Order                 records leave in the order sent, blocks retire and   no record or straddle hit is lost, repeated or
+                      slots are freed in sequence order                    reordered, every record and straddle hit follows
+                                                                           the order of the Rombowline-HOR interface
+                                                                           specification, section 3.3, and the straddle FIFO
+                                                                           holds the retiring block and the next one only
+Deadlock              no state without progress                            no state without progress
+====================  ===================================================  ===================================================
+
+11.2 Message model
+------------------
+
+The message model holds the slot table, the beats that the senders
+still owe, the 2-entry boundary write queue, the part flags and the
+word written in each vector slot, the lane buffers and the pointers of
+the stitch, the merge front and the slot release. A message that a
+state does not expect is an error. Its size is given in the following
+table.
+
+=================================  ==========================================
+Quantity                           Value
+=================================  ==========================================
+lanes                              2
+slots                              3
+sequence numbers                   6, two passes over the slots
+lane buffer                        2 records
+records of a block                 1 to 3, so a block can exceed its buffer
+boundary write queue               2 beats
+boundary beats of a block          one P beat and one S beat
+straddle hits of a boundary        0 or 1
+=================================  ==========================================
+
+A descriptor is taken whenever the slot of the next block is free, with
+either lane and either value of the first flag, except that the first
+block after reset is always the first of a file. The S beat of a block
+is owed from its descriptor and the P beat from its end record, and
+beats of different blocks are sent in any order. A lane sends its
+blocks in sequence order, and the S beat of a block must have been sent
+before its first record. The stitch loads the boundary into block n once
+descriptor n has been taken, either suppressed for the first block of a
+file or by reading P(n-1) and S(n) once both are written. The merge
+front takes the records and straddle hits of the retiring block once its
+boundary is loaded, and retires it after its end record. The slot of the
+oldest block is freed under the rule of the Rombowline-HOR interface
+specification, section 3.4.
+
+The model leaves out the following:
+
+1. The two halves of each vector. One beat stands for both, since a part
+   counts only once both halves are written.
+2. Time. Every step is a message, so latency and rate are not covered.
+3. The limit of two result registers on loads. Loads follow sequence
+   order, so the registers never hold a boundary that the retiring block
+   waits behind.
+4. The order of records and straddle hits inside a block, the channels
+   and the credits, which the merge-front model covers.
+5. Resets, length-table writes and every malformed input of the
+   Rombowline-HOR interface specification, section 5.
+
+11.3 Merge-front model
+----------------------
+
+The merge-front model is one state record that a rule named ``cycle``
+advances by one ``core_clk`` cycle, computing every register from the
+values before the edge. Descriptors, records arriving at the head of a
+lane's prefetch buffer and the load of a boundary are separate rules, so
+they can fall in any cycle. The cycle holds the slot table, the two
+channels with their staging FIFOs, targets and grant flags, one credit
+message per channel, the lane delivery registers and credit counters
+(open flag, slot tag and count), the column walk, the 4-entry straddle
+FIFO with its done markers, the walk frontier and the decision. The
+decision may stall in any cycle, which stands for a full output skid
+register and for a base not yet read. No other stall or bypass is
+modelled. Its size is given in the following table.
+
+=================================  ==========================================
+Quantity                           Value
+=================================  ==========================================
+lanes                              2
+slots                              3
+sequence numbers                   6, so that channel parity and slot both
+                                   wrap
+staging FIFO                       2 entries (5 in the RTL)
+credit loop                        4 edges, as in the RTL
+straddle FIFO                      4 entries, walk while at most 2 are held
+                                   before the pop, as in the RTL
+straddle hits of a boundary        none, offset 2, offset 5, or both
+records of a block                 an empty-block record, one last record
+                                   at offset 2 or 5, or a record at 2
+                                   followed by a last record at 5
+=================================  ==========================================
+
+The walk of the boundary into block n starts only once block n-2 has
+retired and the previous walk has pushed its done marker (section 5,
+rule 1). It publishes the frontier as the first column enters emission,
+pushes one hit per cycle, and pushes the last hit together with the done
+marker. The decision follows section 5, rules 2 and 3. A channel whose
+target has been taken as a descriptor sends a grant from its registered
+state with the entries free after that cycle's pop, each later pop sends
+one slot-tagged credit, and the end record closes the lane's counter
+(section 5, rule 4). A lane delivers its head on a channel only by its
+own counter.
+
+The first version of this model, with record offsets 2, 5 and 9, equal
+record offsets and the emission stage as a cycle of its own, passed
+70 million states in 15 minutes without finishing. It was cut down in
+three steps, as the following table gives.
+
+=================================================  ===========  ========
+Step                                               States       Time
+=================================================  ===========  ========
+record offset 9 removed                            34,292,187   426 s
+emission stage merged into the load of the walk    25,201,515   320 s
+equal record offsets and a record at 5 before      8,230,363    96 s
+the last one removed
+=================================================  ===========  ========
+
+The first step loses nothing. With straddle hits only at offsets 2 and
+5, a record at 9 meets every comparison of the decision and of the
+checks exactly as a record at 5 does. The second step drops only the
+cycle between the load and the first column entering emission, in which
+nothing that the decision reads changes. The third step drops two
+records at one offset, which the decision takes in arrival order as any
+other pair. The model therefore leaves out the following:
+
+1. Staging FIFOs deeper than 2 entries, so the full rate of the credit
+   loop against 5 entries is not covered. The bench workload covers it.
+2. More than one straddle hit at one offset, records below the lowest
+   straddle hit, records at equal offsets and blocks of more than two
+   records.
+3. The vector reads and the matrix of the stitch. A load is the start of
+   its walk, and P(n-1) counts as read at that point.
+4. The lane SRAM and prefetch buffer, the base read-ahead, the offset
+   check, the base add and the output skid register, which appear only
+   as the stall.
+5. The part flags and the slot release rule, which the message model
+   covers. A slot is freed once its block has retired and its P vector
+   has been read.
+6. Resets, length-table writes and malformed input.
+
+11.4 Counterexamples
+--------------------
+
+The rules of the plan are kept in each model as faulty variants,
+selected by one constant each. ``make model-counterexamples`` runs each
+variant on one thread, so that its trace is the same on every run,
+checks that it fails with the expected error, and keeps the trace in
+``model/counterexamples``. The variants are listed in the following
+table, with the finding of the design review results that each one
+shows and the rule that fixed it.
+
+========================  ================  ==================================  ======  ==========  =======  =========================
+Trace                     Constant          Error                               Steps   States      Finding  Fixed by
+========================  ================  ==================================  ======  ==========  =======  =========================
+straddle_stranded         SWAP_RULE 1       block retired with a straddle hit   12      68,377      S1       section 5, rule 3
+                                            left behind
+credit_overflow           CREDIT_RULE 1     staging FIFO written while full,    11      63,189      S2       section 5, rule 4
+                                            record lost
+credit_starved            CREDIT_RULE 2     deadlock                            19      2,963,647   S2       section 5, rule 4
+slot_release_suppressed   RELEASE_RULE 1    boundary beat of a block whose      10      39,362      S3       interface specification,
+                                            slot was freed                                                   section 3.4
+suffix_after_records      SUFFIX_RULE 1     deadlock                            13      798,064     R4       interface specification,
+                                                                                                             section 4
+========================  ================  ==================================  ======  ==========  =======  =========================
+
+The traces are as follows.
+
+1. ``straddle_stranded``. The plan swapped the channels as the end
+   record was taken. Block 1 has one record, at offset 2 with ``last``,
+   and one straddle hit at offset 5. The record is taken first, as the
+   order rule demands, and the channels swap with it. The straddle hit
+   and the done marker of block 1 stay at the head of the straddle FIFO,
+   where the decision, which looks only at entries of the current block,
+   never takes them. The fix retires a block only once its done marker is
+   at the head. The traffic case ``tests/cases/straddle_stranded.json``
+   holds the same blocks.
+2. ``credit_overflow``. Each lane held its own credits of each channel,
+   and a credit returned to the lane that used it. Block 0 (lane 0) sends
+   its empty-block record, which waits in the staging FIFO of channel 0
+   because its boundary has not been walked. Channel 0 moves on to block
+   2, and lane 1 sends both records of block 2 on its own two credits, so
+   a third record is written into 2 entries. The fix keeps one pool per
+   channel and grants only the free entries.
+3. ``credit_starved``. The pool of each channel was granted to the lane of
+   its block, and each credit returned to the lane that used it. Blocks 0
+   and 1 run on lane 0 and take both pools. Blocks 2 to 4 run on lane 1,
+   whose grants carry no credit, while lane 0 collects every credit
+   returned. Lane 1 never delivers, so block 2 never retires. The fix
+   sends each credit, tagged with the slot, to the lane of the block that
+   the channel serves, and closes the lane's counter with its end record.
+   The traffic case ``tests/cases/lane_alternation.json`` moves blocks
+   between two lanes and keeps them on one lane.
+4. ``slot_release_suppressed``. The plan freed a slot once its block had
+   retired and both of its vectors had been read, and a suppressed
+   boundary counted as the read. Blocks 0 and 1 are both the first of a
+   file. Block 0 sends its S beat, which waits in the write queue, and
+   its empty-block record. Boundary 1 is suppressed, so P(0) counts as
+   read, and block 0 retires. Slot 0 is freed, and could be granted to
+   block 3, while S(0) is still queued and P(0) has not been sent. P(0)
+   then arrives for a slot that no block holds. The fix also waits for
+   all four parts to be written. The traffic case
+   ``tests/cases/slot_reuse.json`` starts a file at block 1 and uses
+   slots 0 and 1 again.
+5. ``suffix_after_records``. The S beat followed the last record of its
+   block. Block 1 sends two records, which fill the 2-entry buffer of
+   lane 0, and its third record cannot enter. S(1) is owed only after
+   that record, and boundary 1 cannot be loaded without it, so block 1
+   never retires. The fix sends S before the first record and P after
+   the last.
+
+11.5 Modelling decisions
+------------------------
+
+The following decisions were made where the plan or the hardware left a
+choice.
+
+1. Sizes. Two lanes are the fewest that collide on a channel. Three
+   slots let a block, the next one and the block after it be held at
+   once, which the channel needs when it moves two blocks ahead. Six
+   sequence numbers make both the slot and the channel parity wrap.
+2. One beat stands for the two halves of a vector in the message model.
+3. The message model bounds loads only by descriptors and parts, as
+   section 5, rule 1 allows, and leaves the walk limit to the merge-front
+   model.
+4. Straddle hits of a block are a count in the message model and a
+   4-valued code in the merge-front model. Pattern IDs are left out,
+   which keeps one hit per offset.
+5. Offsets in the merge-front model are real byte offsets, 2 and 5 for
+   straddle hits and records, so that its traces read as traffic.
+6. The load of a boundary and the start of its walk are one step in the
+   merge-front model, and the frontier is published at that step. Its
+   frontier may run ahead of the RTL's but is never wrong, and the free
+   stall covers the later decisions of the RTL.
+7. A single nondeterministic stall of the decision stands for the full
+   output skid register and the missing base.
+8. The grant is sent from the registered channel state, one cycle after
+   the end record of the previous block enters, with the entries free
+   after that cycle's pop, as in the RTL.
+9. A lane reads only its own counter, open flag and tag. The plan's
+   variants let a lane see the block that each channel requests, since
+   the plan had no tags.
+10. In the plan's variants a returned credit travels beside a grant, so
+    that no credit is lost when both fall in one cycle. Their failures
+    then come from the rules alone.
+11. A deadlock is found by rumur's check for a state without progress,
+    not by liveness properties, which took 391 s and would break the
+    five-minute limit. The argument of section 11.1 covers the
+    difference, and the one-off liveness run confirms it.
+12. The checks compare with what each block was generated with (its
+    record count, its offsets and its straddle code), not with a copy of
+    the RTL's logic.
+
+11.6 Reference model
+--------------------
+
+``model/hor_model.py`` gives the hit stream that the Rombowline-HOR
+interface specification, sections 3.1 to 3.3, defines for a traffic
+description: the length table, and for each block its descriptor, its
+records in the order sent and its P and S vectors as lists of set
+(pattern, bit) pairs. It returns each hit as a 64-bit word and its
+fields, with the count of dropped records and straddle hits and of short
+blocks. ``python3 -m pytest -q model/`` compares it with the
+hand-computed cases in ``tests/cases`` and runs in CI through
+``make model-test``. The cases are listed in the following table.
+
+=========================  ==================================================
+Case                       Content
+=========================  ==================================================
+``straddle_lengths``       straddle hits of every length from 2 to 9, all 8
+                           splits of a 9-byte pattern, lengths 0, 1 and 10
+``equal_offsets``          straddle hit before a record at its offset, pattern
+                           order among straddle hits, arrival order among
+                           records
+``offset_drops``           records and a straddle hit dropped at the block
+                           length, a dropped last record
+``empty_blocks``           empty blocks with and without straddle hits
+``file_restart``           first block after reset, a new file, base wrap at
+                           2 to the 42nd
+``short_block``            a 3-byte block inside a file, a short last block
+``straddle_stranded``      the blocks of the first counterexample
+``lane_alternation``       blocks alternating between lanes and staying on one
+``slot_reuse``             a new file at block 1, slots 0 and 1 used again
+=========================  ==================================================

@@ -11,8 +11,11 @@ set side  [[$block getDieArea] xMax]
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeregfile_128x64" && [regexp {lane\D*0\D} [$inst getName]]} {
+        set x [[$inst getBBox] xMin]
+        set y [[$inst getBBox] yMin]
         $inst setPlacementStatus PLACED
         $inst setOrient R0
+        $inst setLocation $x $y
         $inst setPlacementStatus FIRM
     }
 }
