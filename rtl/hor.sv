@@ -68,6 +68,33 @@ module hor #(
   );
 
   // ------------------------------------------------------------
+  // Port gating
+  // ------------------------------------------------------------
+
+  // The readies and hit_valid are gated by a synchronizer of their own,
+  // because the core copy reaches them late through its large buffer tree.
+  // A second flop inside the core synchronizer would be merged with it by
+  // synthesis. The two copies may release one edge apart, which is safe
+  // because every ready flop rises one edge after the core copy releases.
+  logic        port_reset_n;
+  logic [15:0] lane_ready;
+  logic        boundary_ready;
+  logic        index_ready;
+  logic        output_valid;
+
+  assign rec_ready  = lane_ready & {16{port_reset_n}};
+  assign bnd_ready  = boundary_ready & port_reset_n;
+  assign desc_ready = index_ready & port_reset_n;
+  assign hit_valid  = output_valid & port_reset_n;
+
+  hor_reset_sync u_port_reset_sync (
+    .clock       (core_clk),
+    .reset_in_n  (core_rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (port_reset_n)
+  );
+
+  // ------------------------------------------------------------
   // Lanes
   // ------------------------------------------------------------
 
@@ -89,7 +116,7 @@ module hor #(
       .scan_enable    (scan_en),
       .rec_valid      (rec_valid[k]),
       .rec_data       (rec_data[64*k +: 64]),
-      .rec_ready      (rec_ready[k]),
+      .rec_ready      (lane_ready[k]),
       .rec_accepted   (rec_accepted[k]),
       .credit_valid   (credit_valid),
       .credit_grant   (credit_grant),
@@ -150,7 +177,7 @@ module hor #(
     .scan_enable       (scan_en),
     .desc_valid        (desc_valid),
     .desc_data         (desc_data),
-    .desc_ready        (desc_ready),
+    .desc_ready        (index_ready),
     .slot_granted      (slot_granted),
     .slot_first        (slot_first),
     .slot_length_m1    (slot_length_m1),
@@ -190,7 +217,9 @@ module hor #(
   logic [4:0]            straddle_slot;
   logic [2:0]            straddle_offset;
   logic [5:0]            straddle_pattern;
+  logic                  straddle_next_done;
   logic                  straddle_pop;
+  logic                  straddle_pop_done;
   logic                  frontier_valid;
   logic [4:0]            frontier_slot;
   logic [3:0]            frontier_offset;
@@ -199,7 +228,7 @@ module hor #(
     .clock             (core_clk),
     .reset_n           (core_reset_n),
     .bnd_valid         (bnd_valid),
-    .bnd_ready         (bnd_ready),
+    .bnd_ready         (boundary_ready),
     .bnd_data          (bnd_data),
     .bnd_slot          (bnd_slot),
     .bnd_part          (bnd_part),
@@ -219,34 +248,36 @@ module hor #(
   hor_stitch #(
     .PATTERNS (PATTERNS)
   ) u_stitch (
-    .clock            (core_clk),
-    .reset_n          (core_reset_n),
-    .scan_en          (scan_en),
-    .next_sequence    (next_sequence),
-    .slot_first       (slot_first),
-    .part_present     (part_present),
-    .p_read_request   (p_read_request),
-    .p_read_address   (p_read_address),
-    .p_read_grant     (p_read_grant),
-    .p_read_data      (p_read_data),
-    .s_read_request   (s_read_request),
-    .s_read_address   (s_read_address),
-    .s_read_grant     (s_read_grant),
-    .s_read_data      (s_read_data),
-    .length_table     (length_table),
-    .p_consumed       (p_consumed),
-    .p_consumed_slot  (p_consumed_slot),
-    .s_consumed       (s_consumed),
-    .s_consumed_slot  (s_consumed_slot),
-    .straddle_valid   (straddle_valid),
-    .straddle_done    (straddle_done),
-    .straddle_slot    (straddle_slot),
-    .straddle_offset  (straddle_offset),
-    .straddle_pattern (straddle_pattern),
-    .straddle_pop     (straddle_pop),
-    .frontier_valid   (frontier_valid),
-    .frontier_slot    (frontier_slot),
-    .frontier_offset  (frontier_offset)
+    .clock              (core_clk),
+    .reset_n            (core_reset_n),
+    .scan_en            (scan_en),
+    .next_sequence      (next_sequence),
+    .slot_first         (slot_first),
+    .part_present       (part_present),
+    .p_read_request     (p_read_request),
+    .p_read_address     (p_read_address),
+    .p_read_grant       (p_read_grant),
+    .p_read_data        (p_read_data),
+    .s_read_request     (s_read_request),
+    .s_read_address     (s_read_address),
+    .s_read_grant       (s_read_grant),
+    .s_read_data        (s_read_data),
+    .length_table       (length_table),
+    .p_consumed         (p_consumed),
+    .p_consumed_slot    (p_consumed_slot),
+    .s_consumed         (s_consumed),
+    .s_consumed_slot    (s_consumed_slot),
+    .straddle_valid     (straddle_valid),
+    .straddle_done      (straddle_done),
+    .straddle_slot      (straddle_slot),
+    .straddle_offset    (straddle_offset),
+    .straddle_pattern   (straddle_pattern),
+    .straddle_pop       (straddle_pop),
+    .straddle_next_done (straddle_next_done),
+    .straddle_pop_done  (straddle_pop_done),
+    .frontier_valid     (frontier_valid),
+    .frontier_slot      (frontier_slot),
+    .frontier_offset    (frontier_offset)
   );
 
   // ------------------------------------------------------------
@@ -283,11 +314,13 @@ module hor #(
     .straddle_slot      (straddle_slot),
     .straddle_offset    (straddle_offset),
     .straddle_pattern   (straddle_pattern),
+    .straddle_next_done (straddle_next_done),
     .straddle_pop       (straddle_pop),
+    .straddle_pop_done  (straddle_pop_done),
     .frontier_slot      (frontier_slot),
     .frontier_offset    (frontier_offset),
     .frontier_valid     (frontier_valid),
-    .hit_valid          (hit_valid),
+    .hit_valid          (output_valid),
     .hit_ready          (hit_ready),
     .hit_data           (hit_data),
     .event_hit          (event_hit),

@@ -38,7 +38,7 @@ module hor_boundary (
   logic         accept;
   logic [1:0]   allocate;
   logic [1:0]   written;
-  logic [1:0]   entry_valid_next;
+  logic [1:0]   entry_held;
 
   assign bnd_ready = port_ready & reset_n;
   assign accept    = bnd_valid & bnd_ready;
@@ -46,15 +46,18 @@ module hor_boundary (
   assign allocate[0] = accept & ~entry_valid[0];
   assign allocate[1] = accept & entry_valid[0];
 
-  assign entry_valid_next = (entry_valid & ~written) | allocate;
+  assign entry_held = entry_valid & ~written;
 
+  // Ready assumes a beat is taken whenever ready is high, because the
+  // valid pin must not reach the ready flip-flop. Both SRAMs taking
+  // their writes leaves no entry held, so ready stays high.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       entry_valid <= 2'b00;
       port_ready  <= 1'b0;
     end else begin
-      entry_valid <= entry_valid_next;
-      port_ready  <= ~&entry_valid_next;
+      entry_valid <= entry_held | allocate;
+      port_ready  <= ~&entry_held & ~(|entry_held & port_ready);
     end
   end
 

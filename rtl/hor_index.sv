@@ -53,7 +53,7 @@ module hor_index (
   logic        take_descriptor;
 
   assign port_load  = desc_valid & ready;
-  assign desc_ready = ready & reset_n;
+  assign desc_ready = ready;
 
   hor_clock_gate u_port_gate (
     .clock       (clock),

@@ -41,7 +41,7 @@ module hor_lane #(
   logic [RECORD_BITS-1:0] port_record;
 
   assign port_load = rec_valid & ready;
-  assign rec_ready = ready & reset_n;
+  assign rec_ready = ready;
 
   hor_clock_gate u_port_gate (
     .clock       (clock),

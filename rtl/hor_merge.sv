@@ -35,7 +35,9 @@ module hor_merge (
   input  logic [4:0]   straddle_slot,
   input  logic [2:0]   straddle_offset,
   input  logic [5:0]   straddle_pattern,
+  input  logic         straddle_next_done,
   output logic         straddle_pop,
+  output logic         straddle_pop_done,
   input  logic [4:0]   frontier_slot,
   input  logic [3:0]   frontier_offset,
   input  logic         frontier_valid,
@@ -71,7 +73,10 @@ module hor_merge (
   for (genvar c = 0; c < 2; c++) begin : g_channel
     logic [5:0]  fill_sequence;
     logic        fill_granted;
-    logic [3:0]  fill_lane;
+    logic [15:0] lane_select;
+    logic [15:0] grant_select;
+    logic [15:0] lane_valid;
+    logic [15:0] lane_end;
     logic        in_valid;
     logic [23:0] in_record;
     logic        in_end;
@@ -97,14 +102,23 @@ module hor_merge (
     logic [2:0]  message_amount;
 
     // Registered 16:1 select
-    assign in_valid  = deliver_valid[2 * fill_lane + c];
-    assign in_record = deliver_record[24 * fill_lane +: 24];
-    assign in_end    = in_valid & in_record[22];
+    always_comb begin
+      in_record = 24'd0;
+      for (int k = 0; k < 16; k++) begin
+        lane_valid[k] = deliver_valid[2 * k + c];
+        lane_end[k]   = deliver_record[24 * k + 22];
+        in_record     = in_record | (deliver_record[24 * k +: 24] & {24{lane_select[k]}});
+      end
+    end
+
+    assign in_valid = |(lane_valid & lane_select);
+    assign in_end   = |(lane_valid & lane_end & lane_select);
 
     // Block fill_sequence is accepted when it lies below next_sequence
-    assign unaccepted = next_sequence - fill_sequence - 6'd1;
-    assign grant      = ~fill_granted & ~unaccepted[5];
-    assign grant_lane = slot_lane[4 * fill_sequence[4:0] +: 4];
+    assign unaccepted   = next_sequence - fill_sequence - 6'd1;
+    assign grant        = ~fill_granted & ~unaccepted[5];
+    assign grant_lane   = slot_lane[4 * fill_sequence[4:0] +: 4];
+    assign grant_select = 16'd1 << grant_lane;
 
     assign staged         = {2'd0, head_present} + memory_count;
     assign free_after_pop = 3'(STAGING_DEPTH) - staged + {2'd0, pop[c]};
@@ -121,12 +135,13 @@ module hor_merge (
       end
     end
 
-    // The lane select drives in_valid, so it is reset to keep it known.
+    // The lane select is held one-hot, so that no 4-bit index fans out
+    // across the select. It drives in_valid, so it is reset to keep it known.
     always_ff @(posedge clock) begin
       if (!reset_n) begin
-        fill_lane <= 4'd0;
+        lane_select <= 16'd0;
       end else if (grant) begin
-        fill_lane <= grant_lane;
+        lane_select <= grant_select;
       end
     end
 
@@ -141,9 +156,15 @@ module hor_merge (
 
     always_ff @(posedge clock) begin
       message_grant  <= grant;
-      message_lane   <= grant ? grant_lane : fill_lane;
       message_slot   <= fill_sequence[4:0];
       message_amount <= grant ? free_after_pop : 3'd1;
+    end
+
+    // Every message goes to the lane granted last
+    always_ff @(posedge clock) begin
+      if (grant) begin
+        message_lane <= grant_lane;
+      end
     end
 
     assign credit_valid[c]         = message_valid;
@@ -211,11 +232,14 @@ module hor_merge (
   logic        straddle_mine;
   logic        straddle_hit;
   logic        straddle_end;
+  logic        straddle_last;
   logic        straddle_first;
   logic        frontier_passed;
   logic        go;
   logic        take_straddle;
   logic        take_record;
+  logic        retire_marker;
+  logic        retire_last;
   logic        retire;
 
   // Current block and its channel head
@@ -233,6 +257,7 @@ module hor_merge (
   assign straddle_mine  = straddle_valid & (straddle_slot == slot);
   assign straddle_hit   = straddle_mine & ~straddle_done;
   assign straddle_end   = straddle_mine & straddle_done;
+  assign straddle_last  = straddle_hit & straddle_next_done;
   assign straddle_first = ~record_low | (straddle_offset <= record_offset[2:0]);
 
   // Straddle hits lie in the first eight bytes, so the walk frontier is
@@ -243,16 +268,24 @@ module hor_merge (
   // Decision
   assign go = ~output_full & base_loaded[current_sequence[1:0]];
 
-  // An empty-block record waits behind every straddle hit of its block.
+  // An empty-block record waits behind every straddle hit of its block,
+  // and goes with the last one.
   assign take_straddle = go & straddle_hit & (end_taken | (record_present & (record_empty | straddle_first)));
   assign take_record   = go & record_present
-                       & (straddle_end | (~record_empty & (straddle_hit ? ~straddle_first : frontier_passed)));
-  assign retire        = go & straddle_end & (end_taken | (take_record & record_end));
+                       & (straddle_end | (record_empty & straddle_last)
+                          | (~record_empty & (straddle_hit ? ~straddle_first : frontier_passed)));
+
+  // The done marker lies right behind the last straddle hit, so taking
+  // that hit after the end record also pops the marker and swaps.
+  assign retire_marker = go & straddle_end & (end_taken | (record_present & record_end));
+  assign retire_last   = go & straddle_last & (end_taken | (record_present & record_empty));
+  assign retire        = retire_marker | retire_last;
 
   // Pops
-  assign pop[0]       = take_record & ~channel;
-  assign pop[1]       = take_record & channel;
-  assign straddle_pop = take_straddle | retire;
+  assign pop[0]            = take_record & ~channel;
+  assign pop[1]            = take_record & channel;
+  assign straddle_pop      = take_straddle | retire_marker;
+  assign straddle_pop_done = retire_last;
 
   // Retirement and channel swap
   always_ff @(posedge clock) begin
@@ -471,7 +504,7 @@ module hor_merge (
     end
   end
 
-  assign hit_valid = output_valid & reset_n;
+  assign hit_valid = output_valid;
   assign hit_data  = output_data;
 
   always_ff @(posedge clock) begin

@@ -30,6 +30,8 @@ module hor_stitch #(
   output logic [2:0]            straddle_offset,
   output logic [5:0]            straddle_pattern,
   input  logic                  straddle_pop,
+  output logic                  straddle_next_done,
+  input  logic                  straddle_pop_done,
   output logic                  frontier_valid,
   output logic [4:0]            frontier_slot,
   output logic [3:0]            frontier_offset
@@ -49,48 +51,82 @@ module hor_stitch #(
   // ----------------------------------------------------------------
 
   // Boundary n joins P(n-1) to S(n), and its hits belong to block n.
-  logic [5:0] load_sequence;
-  logic       load_has_previous;
-  logic       loading;
+  // The reads run up to two boundaries ahead of the load, one waiting
+  // in the vector registers and one being read.
   logic [4:0] load_slot;
+  logic       load_has_previous;
   logic [4:0] previous_slot;
-  logic       descriptor_seen;
-  logic       parts_ready;
   logic       load_pointer;
   logic [1:0] result_full;
   logic       result_free;
   logic       suppress;
-  logic       start_reads;
   logic       compute;
   logic       boundary_loaded;
 
-  assign load_slot       = load_sequence[4:0];
+  logic [5:0] read_sequence;
+  logic [1:0] reads_pending;
+  logic [4:0] read_slot;
+  logic [4:0] read_previous_slot;
+  logic [4:0] start_slot;
+  logic [4:0] start_previous_slot;
+  logic       start_seen;
+  logic       parts_ready;
+  logic       reads_ending;
+  logic       vectors_claimed;
+  logic       start_reads;
+
+  logic       prefix_half;
+  logic       suffix_half;
+
   assign previous_slot   = load_slot - 5'd1;
-  assign descriptor_seen = next_sequence != load_sequence;
-  assign parts_ready     = &part_present[4*previous_slot +: 2] & &part_present[4*load_slot + 2 +: 2];
   assign result_free     = ~result_full[load_pointer];
 
-  assign suppress        = ~loading & descriptor_seen & slot_first[load_slot] & result_free;
-  assign start_reads     = ~loading & descriptor_seen & ~slot_first[load_slot] & parts_ready;
+  assign start_slot          = read_sequence[4:0];
+  assign start_previous_slot = start_slot - 5'd1;
+  assign start_seen          = next_sequence != read_sequence;
+  assign parts_ready         = &part_present[4*start_previous_slot +: 2] & &part_present[4*start_slot + 2 +: 2];
+
+  // Reads of the next boundary start in the cycle of the last grant of
+  // the previous one. Its first capture then falls no earlier than the
+  // load edge of the boundary in the vector registers, provided that
+  // boundary's result register is already free. Only that boundary can
+  // fill the register, so the load edge is certain.
+  assign reads_ending    = (~p_read_request | (p_read_grant & prefix_half))
+                         & (~s_read_request | (s_read_grant & suffix_half));
+  assign vectors_claimed = (reads_pending != 2'd0) & result_full[load_pointer ^ reads_pending[1]];
+  assign start_reads     = reads_ending & start_seen & ~slot_first[start_slot] & parts_ready & ~vectors_claimed;
+
+  // A suppressed boundary holds back the reads of the boundaries after
+  // it, so it is loaded when no read is pending and the read pointer is
+  // the load pointer.
+  assign suppress        = (reads_pending == 2'd0) & start_seen & slot_first[start_slot] & result_free;
   assign boundary_loaded = suppress | compute;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      load_sequence     <= '0;
+      load_slot         <= '0;
       load_has_previous <= 1'b0;
-      loading           <= 1'b0;
       load_pointer      <= 1'b0;
+      read_sequence     <= '0;
+      reads_pending     <= 2'd0;
     end else begin
       if (boundary_loaded) begin
-        load_sequence     <= load_sequence + 6'd1;
+        load_slot         <= load_slot + 5'd1;
         load_has_previous <= 1'b1;
         load_pointer      <= ~load_pointer;
       end
-      if (start_reads)
-        loading <= 1'b1;
-      else if (compute)
-        loading <= 1'b0;
+      if (start_reads || suppress)
+        read_sequence <= read_sequence + 6'd1;
+      if (start_reads && !compute)
+        reads_pending <= reads_pending + 2'd1;
+      else if (compute && !start_reads)
+        reads_pending <= reads_pending - 2'd1;
     end
+  end
+
+  always_ff @(posedge clock) begin
+    if (start_reads)
+      read_slot <= start_slot;
   end
 
   // Consumption pulses
@@ -113,15 +149,14 @@ module hor_stitch #(
   // Vector reads
   // ----------------------------------------------------------------
 
-  logic       prefix_half;
-  logic       suffix_half;
   logic [1:0] prefix_capture;
   logic [1:0] suffix_capture;
   logic [1:0] prefix_loaded;
   logic [1:0] suffix_loaded;
 
-  assign p_read_address = {previous_slot, prefix_half};
-  assign s_read_address = {load_slot, suffix_half};
+  assign read_previous_slot = read_slot - 5'd1;
+  assign p_read_address     = {read_previous_slot, prefix_half};
+  assign s_read_address     = {read_slot, suffix_half};
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -151,13 +186,9 @@ module hor_stitch #(
       prefix_capture <= {p_read_grant & prefix_half, p_read_grant & ~prefix_half};
       suffix_capture <= {s_read_grant & suffix_half, s_read_grant & ~suffix_half};
 
-      if (compute) begin
-        prefix_loaded <= 2'b00;
-        suffix_loaded <= 2'b00;
-      end else begin
-        prefix_loaded <= prefix_loaded | prefix_capture;
-        suffix_loaded <= suffix_loaded | suffix_capture;
-      end
+      // The next boundary's first capture can meet the load edge
+      prefix_loaded <= (prefix_loaded & {2{~compute}}) | prefix_capture;
+      suffix_loaded <= (suffix_loaded & {2{~compute}}) | suffix_capture;
     end
   end
 
@@ -328,7 +359,7 @@ module hor_stitch #(
   assign walk_allowed = result_full[walk_pointer] & (walk_started | ~walk_ahead[1]);
   assign fetch        = walk_allowed & (~column_valid | column_taken);
   assign walk_start   = fetch & ~walk_started;
-  assign done_popped  = straddle_pop & straddle_done;
+  assign done_popped  = straddle_pop & (straddle_done | straddle_pop_done);
 
   always_comb begin
     fetch_offset = 3'd0;
@@ -530,6 +561,10 @@ module hor_stitch #(
   logic [5:0]      shift_flags;
   logic [3:0]      stay_valid;
   logic [3:0]      shift_valid;
+  logic [5:0]      double_flags;
+  logic [3:0]      double_valid;
+  straddle_entry_t double_next  [4];
+  straddle_entry_t double_entry [4];
   straddle_entry_t next_entry  [4];
   straddle_entry_t stay_entry  [4];
   straddle_entry_t shift_entry [4];
@@ -580,26 +615,67 @@ module hor_stitch #(
     end
   end
 
+  // Entries after a pop of a hit and the done marker behind it. Pushes
+  // come only while entry 2 is empty, so they land behind the survivors.
+  assign double_flags = {2'b00, fifo_valid[3:2], 2'b11};
+
+  always_comb begin
+    for (int i = 0; i < 2; i++)
+      double_next[i] = fifo_entry[i+2];
+    double_next[2] = done_entry;
+    double_next[3] = done_entry;
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      double_valid[i] = double_flags[i+2]
+                      | (~double_flags[i+2] & double_flags[i+1] & push_any)
+                      | (~double_flags[i+2] & ~double_flags[i+1] & double_flags[i] & push_two);
+      if (double_flags[i+2])
+        double_entry[i] = double_next[i];
+      else if (double_flags[i+1])
+        double_entry[i] = first_push;
+      else
+        double_entry[i] = done_entry;
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (!reset_n)
       fifo_valid <= 4'd0;
+    else if (straddle_pop_done)
+      fifo_valid <= double_valid;
+    else if (straddle_pop)
+      fifo_valid <= shift_valid;
     else
-      fifo_valid <= straddle_pop ? shift_valid : stay_valid;
+      fifo_valid <= stay_valid;
   end
 
   always_ff @(posedge clock) begin
-    for (int i = 0; i < 4; i++)
-      fifo_entry[i] <= straddle_pop ? shift_entry[i] : stay_entry[i];
+    for (int i = 0; i < 4; i++) begin
+      if (straddle_pop_done)
+        fifo_entry[i] <= double_entry[i];
+      else if (straddle_pop)
+        fifo_entry[i] <= shift_entry[i];
+      else
+        fifo_entry[i] <= stay_entry[i];
+    end
   end
 
-  // Head entry
+  // Head entry and the one behind it
   straddle_entry_t head;
+  straddle_entry_t second;
 
   assign head             = fifo_entry[0];
+  assign second           = fifo_entry[1];
   assign straddle_valid   = fifo_valid[0];
   assign straddle_done    = head.done;
   assign straddle_slot    = head.slot;
   assign straddle_offset  = head.offset;
   assign straddle_pattern = head.pattern;
+
+  // The merge retires a block on its last straddle hit when the marker
+  // stands right behind it.
+  assign straddle_next_done = fifo_valid[1] & second.done;
 
 endmodule

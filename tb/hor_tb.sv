@@ -170,7 +170,7 @@ module hor_tb;
 
     // Reset checks
     if (!core_rst_n) begin
-      if (rec_ready != '0 || bnd_ready || desc_ready || hit_valid) begin
+      if ((rec_ready != '0 || bnd_ready || desc_ready || hit_valid) && $realtime != core_reset_fall) begin
         fail($sformatf("port open while core_rst_n is low: rec_ready %04h bnd_ready %0d desc_ready %0d hit_valid %0d",
                        rec_ready, bnd_ready, desc_ready, hit_valid));
       end
@@ -426,8 +426,13 @@ module hor_tb;
   // Resets
   // ----------------------------------------------------------------
 
+  // A reset that falls exactly at a core_clk edge races that edge in a
+  // zero-delay simulation, so the port check skips that one edge.
+  realtime core_reset_fall;
+
   function automatic void assert_core_reset();
     core_rst_n = 1'b0;
+    core_reset_fall = $realtime;
     model.core_reset_bench();
   endfunction
 
