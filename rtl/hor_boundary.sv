@@ -40,7 +40,7 @@ module hor_boundary (
   logic [1:0]   written;
   logic [1:0]   entry_held;
 
-  assign bnd_ready = port_ready & reset_n;
+  assign bnd_ready = port_ready;
   assign accept    = bnd_valid & bnd_ready;
 
   assign allocate[0] = accept & ~entry_valid[0];

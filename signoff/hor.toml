@@ -147,8 +147,9 @@ reason = "reserved record bits of every lane"
 scheme = "reset"
 modes  = ["func"]
 from   = ["core_rst_n"]
-to     = ["u_core_reset_sync.first_stage_reg", "u_core_reset_sync.second_stage_reg"]
-reason = "core reset, asserted asynchronously and released through the reset synchronizer"
+to     = ["u_core_reset_sync.first_stage_reg", "u_core_reset_sync.second_stage_reg",
+          "u_port_reset_sync.first_stage_reg", "u_port_reset_sync.second_stage_reg"]
+reason = "core reset, asserted asynchronously and released through the reset synchronizers of the core and of the port gating"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -165,3 +166,13 @@ scheme = "qualified"
 from   = ["u_ctrl.u_core.read_data[*]_reg"]
 to     = ["u_ctrl.u_ahb.hrdata[*]_reg"]
 reason = "read data is loaded before the acknowledge rises and held until the handshake ends"
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain flops and the chains are stitched after placement"
