@@ -21,7 +21,7 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL $(RTL) macros/*.v --top-module hor
 
 bench:
-	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/bench
 
 model-test:
 	python3 -m pytest -q model/
@@ -46,13 +46,14 @@ xprop-fails: $(BUILD)/xprop/xprop.vvp
 # ------------------------------------------------------------------
 
 -include flow/flow.mk
+-include flow/backend.mk
 -include model/model.mk
 
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 
-ci: lint xprop xprop-fails model-test bench
+ci: lint xprop xprop-fails model-test bench ci-flow
 
 clean:
 	rm -rf $(BUILD)/*

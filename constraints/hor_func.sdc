@@ -15,13 +15,17 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Test controls
 # ----------------------------------------------------------------
 
-# The flow leaves scan_en and test_mode free, so that shift paths get hold
-# repair. Sign-off holds both off in this mode.
-if {![info exists ::hor_flow]} {
+# Functional mode: reset synchronizers not bypassed
+set_case_analysis 0 [get_ports test_mode]
+
+# The flow leaves scan_en free, so that the shift paths get hold repair. Its own
+# paths matter only in scan shift, whose 10 ns period leaves them 6 ns after the
+# 4 ns input budget, so the flow bounds them by that and not by core_clk.
+if {[info exists ::hor_flow]} {
+    set_max_delay 6000 -from [get_ports scan_en]
+} else {
     # Functional mode: scan shift off
     set_case_analysis 0 [get_ports scan_en]
-    # Functional mode: reset synchronizers not bypassed
-    set_case_analysis 0 [get_ports test_mode]
 }
 
 # ----------------------------------------------------------------

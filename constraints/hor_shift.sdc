@@ -19,6 +19,9 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 # Scan shift: reset synchronizers follow their ports
 set_case_analysis 1 [get_ports test_mode]
+# Scan shift: the tester holds the core reset off. Through the bypass it would
+# otherwise reach every register under the one-period bound of the reset.
+set_case_analysis 1 [get_ports core_rst_n]
 
 # ----------------------------------------------------------------
 # Port budgets (ps)

@@ -291,28 +291,6 @@ source flow/scan_replace.tcl
 # Macro legality
 # ----------------------------------------------------------------
 
-# Every macro must lie inside the L on the manufacturing grid and overlap no other.
-set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
-set placed {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set name [$inst getName]
-    if {[$box xMin] < [um $margin] || [$box yMin] < [um $margin] || [$box xMax] > [um $high] || [$box yMax] > [um $high]} {
-        error "$name lies outside the core"
-    }
-    if {[$box xMax] > [um $notch_x] && [$box yMax] > [um $notch_y]} {
-        error "$name overlaps the notch"
-    }
-    if {[$box xMin] % $grid || [$box yMin] % $grid} {
-        error "$name is off the manufacturing grid"
-    }
-    foreach other $placed {
-        if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
-            error "$name overlaps another macro"
-        }
-    }
-    lappend placed $box
-}
+check_macros
 
 write_db $out/$design.odb

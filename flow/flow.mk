@@ -7,6 +7,7 @@
 # date moves only then.
 
 FLOW_BUILD ?= build/flow
+EARLY_OUT  ?= build/signoff/early
 PATTERNS   ?=
 HOR_RTL    ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FLOW_ENV    = HOR_BUILD=$(FLOW_BUILD) HOR_RTL="$(HOR_RTL)" PATTERNS=$(PATTERNS)
@@ -17,7 +18,7 @@ FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth/hor.v flow/floorplan.tcl flow/scan_replac
 PDN_INPUTS       = $(FLOW_BUILD)/floorplan/hor.odb flow/pdn.tcl flow/settings.tcl
 PLACE_INPUTS     = $(FLOW_BUILD)/pdn/hor.odb flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan pdn place layout-picture check-floorplan check-floorplan-fails flow-stamp
+.PHONY: synth floorplan pdn place layout-picture check-floorplan check-floorplan-fails flow-stamp ci-flow
 .DELETE_ON_ERROR:
 
 synth:     $(FLOW_BUILD)/synth/hor.v
@@ -76,6 +77,7 @@ $(FLOW_BUILD)/place/hor.odb: $(FLOW_BUILD)/place/inputs.sha
 
 layout-picture: $(FLOW_BUILD)/place/hor.png
 
+# The same session draws the congestion of a global route into hor_congestion.png.
 $(FLOW_BUILD)/place/hor.png: $(FLOW_BUILD)/place/hor.odb flow/picture.tcl
 	$(FLOW_ENV) xvfb-run -a openroad -no_splash -gui -exit flow/picture.tcl > $(FLOW_BUILD)/place/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/place/picture.log; exit 1; }
 
@@ -91,3 +93,14 @@ check-floorplan-fails: $(FLOW_BUILD)/place/hor.odb
 	@for fault in orientation "pin side" notch; do \
 	    grep -q "FAIL $$fault" $(FLOW_BUILD)/broken/check.log || { echo "check_floorplan missed: $$fault"; exit 1; }; done
 	@echo "check_floorplan failed the broken copy, as it must"
+
+# ----------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------
+
+# Synthesis to placement, the floorplan check and its failing case, then the
+# early sign-off run on the placed database. The stages stop on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or an
+# unconnected supply.
+ci-flow: place check-floorplan check-floorplan-fails
+	signoff run signoff/hor.toml --early $(FLOW_BUILD)/place/hor.odb --out $(EARLY_OUT)

@@ -20,3 +20,15 @@ gui::set_display_controls "Misc/Scale bar" visible true
 
 set side [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
 save_image -area [list 0 0 $side $side] -resolution [expr {$side / 1200.0}] $build/place/$design.png
+
+# Routing congestion of a global route, over the macros
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+global_route -allow_congestion
+
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/Macro" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+gui::set_heatmap Routing ShowLegend 1
+save_image -area [list 0 0 $side $side] -resolution [expr {$side / 1200.0}] $build/place/${design}_congestion.png

@@ -13,7 +13,8 @@ set build      [expr {[info exists ::env(HOR_BUILD)] ? $::env(HOR_BUILD) : "buil
 set sdc_func   [expr {[info exists ::env(HOR_SDC)] ? $::env(HOR_SDC) : "constraints/hor_func.sdc"}]
 set threads    8
 
-# The SDC reads this to leave scan_en and test_mode free, so that shift paths get hold repair.
+# The functional SDC reads this to leave scan_en free, so that shift paths get
+# hold repair, and to bound scan_en by the shift period instead.
 set ::hor_flow 1
 
 # ----------------------------------------------------------------
@@ -113,6 +114,7 @@ set signal_layers   M2-M7
 set clock_layers    M4-M7
 set top_layer       M7
 set block_layers    {M1 M2 M3 M4 M5 M6 M7}
+set layer_adjustment 0.25
 
 # ----------------------------------------------------------------
 # OpenROAD session
@@ -165,6 +167,49 @@ proc check_supplies {} {
     }
     if {$open} {
         error "$open supply pins are not on a supply net"
+    }
+}
+
+# Every macro must be fixed, on the manufacturing grid, inside the core, out of
+# the notch and clear of every other macro.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set grid  [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+    set core  [$block getCoreArea]
+    set notch {}
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} { lappend notch [$blockage getBBox] }
+    }
+
+    set illegal 0
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set faults {}
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            lappend faults "is not fixed"
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} {
+            lappend faults "is off the manufacturing grid"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "lies outside the core"
+        }
+        foreach other [concat $notch $placed] {
+            if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+                lappend faults "overlaps the notch or another macro"
+            }
+        }
+        foreach fault $faults {
+            incr illegal
+            puts "illegal macro [$inst getName]: $fault"
+        }
+        lappend placed $box
+    }
+    if {$illegal} {
+        error "$illegal macro placement faults"
     }
 }
 

@@ -33,6 +33,11 @@ if {[info exists ::env(PATTERNS)] && $::env(PATTERNS) ne ""} {
 read_slang {*}$rtl_files --top $design --keep-hierarchy --threads 4 {*}$parameters
 hierarchy -check -top $design
 
+# The reset synchronizer's port stage equals its core stage, so synthesis would
+# merge the two and hang the port gates on the core reset tree. Its flops are kept.
+yosys proc
+setattr -set keep 1 {hor_reset_sync*/t:$*dff*}
+
 # ----------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------

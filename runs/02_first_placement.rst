@@ -17,6 +17,10 @@ The tool's own lines, from ``build/flow/place/summary.txt``::
 
     setup WNS, slow (ps)                 -143.4
     setup TNS, slow (ps)                -1990.8
+
+These two figures were read after an unconnected global route, without
+parasitics. Read again with placement parasitics, the worst slack of this
+run was -187 ps. The summary of later runs gives both.
     cells (no taps, no macros)            49144
     SLVT fraction of cells                0.005
     utilization of the core               0.564
@@ -33,9 +37,8 @@ The flow leaves both ports free, so that the shift paths get hold repair,
 and its SDC gave them the functional input delay of 470 ps. Through a
 fanout of 8,739 scan enables that is not a real path in ``func``, where
 sign-off holds both ports at 0, nor in ``shift``, whose period is 10 ns.
-The figure of this run therefore overstates the miss. The fix is a flow
-setting that times the two ports against the shift budget, recorded in the
-next placement run.
+The figure of this run therefore overstates the miss. The fix, recorded in run 03, holds ``test_mode`` at 0 and bounds
+``scan_en`` by the shift budget in the flow alone.
 
 The routability estimate of global placement showed 14.9% of the tiles
 overflowed at a congestion of 1.09, which the next run must read from the
