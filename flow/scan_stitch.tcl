@@ -75,6 +75,29 @@ lappend chains [lsort -command by_path [dict get $flops hclk]]
 # Stitch
 # ----------------------------------------------------------------
 
+# Removes a net with no load, its drivers, and then their inputs alike.
+proc remove_unloaded {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} return
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} return
+        lappend drivers [$iterm getInst]
+    }
+    set inputs {}
+    foreach inst $drivers {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        remove_unloaded $input
+    }
+}
+
 set report [open $build/place/scan_chains.txt w]
 puts $report [format "%-6s %-9s %7s  %s" chain clock flops "first, last"]
 set chain 0
@@ -98,10 +121,14 @@ foreach members $chains {
         }
     }
 
-    # The RTL ties scan_out low until this stitch.
+    # The RTL ties scan_out low until this stitch. The buffer and tie cell
+    # that held it low are left without a load, and would keep a net of the
+    # port's name, so they are removed.
     set port [$block findBTerm "scan_out\[$chain\]"]
+    set tie_net [$port getNet]
     $port disconnect
     $port connect $net
+    remove_unloaded $tie_net
 
     set clock [expr {$chain < $core_chains ? "core_clk" : "hclk"}]
     puts $report [format "%-6d %-9s %7d  %s, %s" $chain $clock [llength $members] \
