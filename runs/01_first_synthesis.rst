@@ -2,9 +2,9 @@
 .. 01_first_synthesis.rst    First synthesis and the size decision
 .. ----------------------------------------------------------------
 
-=====================================
+======================================
 Run 01: first synthesis at PATTERNS 64
-=====================================
+======================================
 
 The whole RTL was synthesized at commit 7d693bf with ``make synth`` (Yosys,
 hierarchy kept, flops mapped to DFFHQN, ABC against a 1,176 ps target on

@@ -2,9 +2,9 @@
 .. 02_first_placement.rst    First placement on the planned floorplan
 .. ----------------------------------------------------------------
 
-==================================
+===================================
 Run 02: first placement, trial flow
-==================================
+===================================
 
 The netlist of run 01 went through the floorplan, power grid, scan
 replacement, global placement with the chains stitched by location, port

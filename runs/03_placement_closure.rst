@@ -2,9 +2,9 @@
 .. 03_placement_closure.rst    Placement runs 2 to 7
 .. ----------------------------------------------------------------
 
-================================
+===================================
 Run 03: placement to positive slack
-================================
+===================================
 
 Six placement runs followed run 02. Each changed one thing that the
 previous run's paths or maps pointed at. Figures are the worst setup
