@@ -43,13 +43,23 @@ and it is timed as an AHB-Lite input. Each must be held for the minimum
 length given in the Rombowline-HOR interface specification, section 8.4,
 with both clocks running.
 
+``core_rst_n`` feeds two reset synchronizers inside the block. One
+resets the core, and the other gates the readies and ``hit_valid`` at
+the ports, so that these outputs do not hang on the core's reset tree.
+Both are cleared asynchronously, so the readies and ``hit_valid`` fall
+as soon as ``core_rst_n`` falls, without a clock edge. Each of these
+outputs is the AND of its port flip-flop and the port copy, so these
+outputs have timing arcs from ``core_rst_n``, and from ``test_mode``
+through the bypass. No other input reaches an output without a flip-flop
+between them.
+
 A core reset clears the LENGTH registers, so software must write them
 again before traffic that needs straddle hits, and the first descriptor
 after the reset starts a file. Until STATE.core_reset reads 0, every
 access to a core register is answered with ERROR. An ``hresetn`` alone
 leaves the core, its traffic and its registers as they are. In scan
-shift ``test_mode`` bypasses the core reset synchronizer, so
-``core_rst_n`` then acts on the core directly.
+shift ``test_mode`` bypasses both reset synchronizers, so ``core_rst_n``
+then acts on the core and on the port gates directly.
 
 3 Outline and pins
 ==================
@@ -173,25 +183,25 @@ added, resized or moved.
 ======
 
 The block has 16 scan chains, stitched by location after placement. The
-chains are listed in the following table, with their lengths in the first
-placement.
+chains are listed in the following table, with their lengths in the
+placement of the frozen RTL.
 
 =========  ==========  ===================================  ============
 Chains     Clock       Ports                                Flip-flops
 =========  ==========  ===================================  ============
-0 to 14    core_clk    ``scan_in[k]``, ``scan_out[k]``      578 or 579
+0 to 14    core_clk    ``scan_in[k]``, ``scan_out[k]``      593 or 594
 15         hclk        ``scan_in[15]``, ``scan_out[15]``    61
 =========  ==========  ===================================  ============
 
 In scan shift ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 100 MHz. ``scan_en`` selects the scan inputs of every flip-flop and is the
 test enable of every clock gate, so every gated clock runs during shift.
-``test_mode`` bypasses the core reset synchronizer. In functional mode
+``test_mode`` bypasses both reset synchronizers. In functional mode
 both are 0. The kit's scan flip-flop has only an inverted output, so every
 chain inverts at each flip-flop, and the test pattern tool must trace each
-chain with its inversions. Six flip-flops are not scanned: the first
-stages of the four synchronizers and the two flip-flops of the reset
-synchronizer.
+chain with its inversions. Eight flip-flops are not scanned: the first
+stages of the four synchronizers and the two flip-flops of each of the
+two reset synchronizers.
 
 8 Power and IR drop
 ===================

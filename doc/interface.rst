@@ -228,6 +228,12 @@ while the next block's slot is not free. The boundary out of block n is
 judged only once descriptor n+1 has been taken, so the slot of the last
 block sent stays held until a further descriptor comes.
 
+A block retires at the ordering decision that takes its last record or
+straddle hit, before its hits reach the hit link. When descriptor n+32
+is taken, at most 4 hits of block n are therefore still in the output
+pipeline (the decision, add and output skid registers) and not yet
+handed out.
+
 ``desc_ready`` also falls for one cycle when the block reads its base
 memory while a descriptor may be waiting in its port register. A
 descriptor is otherwise taken in every cycle.
@@ -235,20 +241,27 @@ descriptor is otherwise taken in every cycle.
 3.5 Performance
 ---------------
 
-The output sustains one hit per cycle across block boundaries while the
-output is ready and the retiring block has buffered records, for blocks
-that average at least 4 output hits. The boundary link carries at most
-one block per 4 cycles, which sets that limit. A block with no hits costs
-one decision cycle. With its block retiring, nothing ahead of it and the
-output ready, a record is handed out on the hit link within 8 rising
-``core_clk`` edges of its transfer on the record link. The block takes
-7, as the Rombowline-HOR block specification, section 3.1, gives.
+The output sustains one hit per cycle across block boundaries over the
+cycles in which ``hit_ready`` is high and the next hit due is available
+inside the block, for blocks that average at least 4 output hits. A hit
+is available once its record has been taken on the record link, and a
+straddle hit once the first record of its block has been taken. This
+holds also where the boundary of every block has straddle hits or a lone
+done marker to walk and all records and boundary parts are already
+taken. The boundary link carries at most one block per 4 cycles, which
+sets the limit of 4 hits. A block with no hits costs one decision
+cycle.
+
+With its block retiring, nothing ahead of it and the output ready, a
+record is handed out on the hit link within 8 rising ``core_clk`` edges
+of its transfer on the record link. The block takes 7, as the
+Rombowline-HOR block specification, section 3.1, gives.
 
 The testbench's workload run keeps every lane busy with blocks of 4 to
 20 hits and prints ``FIGURE hit_rate``, the hits per cycle over the
-cycles in which the output is ready and the retiring block has buffered
-records. Its latency run prints ``FIGURE record_latency``, the largest
-number of edges seen for a record in the condition above.
+cycles in which the rate above is promised. Its latency run prints
+``FIGURE record_latency``, the largest number of edges seen for a record
+in the latency condition above.
 
 4 Rules for senders
 ===================
@@ -447,27 +460,33 @@ section 6.3, gives.
 ``core_rst_n`` may fall at any time. Every record, boundary and descriptor
 ready and ``hit_valid`` then fall at once, without waiting for a clock
 edge, and stay low until the reset has been released. No beat is taken
-at an edge at which its ready is low. A hit that is offered when the
-reset asserts is withdrawn and lost. The core is cleared within two
-``core_clk`` edges, including the slot table, the LENGTH registers, the
-counters and ERRORS. Beats taken before the reset are lost with it.
+at an edge at which its ready is low. Section 9 gives the outcome at the
+edge itself where ``core_rst_n`` falls exactly at a ``core_clk`` edge. A
+hit that is offered when the reset asserts is withdrawn and lost. The
+core is cleared within two ``core_clk`` edges, including the slot table,
+the LENGTH registers, the counters and ERRORS. Beats taken before the
+reset are lost with it.
 
 The AHB-Lite slave keeps running. ID, INFO and STATE answer as before.
-STATE.core_reset reads 1 within one ``core_clk`` cycle and three ``hclk``
-cycles of the assertion. From then on every access to a core register
-gets ERROR until STATE.core_reset reads 0 again. An access to a core
+A read of STATE whose address phase is at an ``hclk`` edge at least one
+``core_clk`` period plus three ``hclk`` periods after ``core_rst_n``
+falls returns core_reset as 1, since ``hrdata`` is loaded at the
+address-phase edge. From then on, every access to a core register gets
+ERROR until STATE.core_reset reads 0 again. An access to a core
 register that is under way when the reset asserts ends as section 9
 gives.
 
 ``core_rst_n`` may be released at any time, and it is synchronized
-inside the block. The readies rise after the third rising ``core_clk``
-edge at which ``core_rst_n`` is high, or after the fourth where the
-release falls within the synchronizer's recovery window. The first beat
-on a record, boundary or descriptor link is therefore taken at the
-fourth or fifth edge. STATE.core_reset falls within three ``hclk``
-cycles after the readies rise, and an access to a core register whose
-address phase follows is taken. The first descriptor after the reset is
-taken as the first of a file.
+inside the block. The record, boundary and descriptor readies are low at
+the first three rising ``core_clk`` edges at which ``core_rst_n`` is
+high. They rise together after the third, or after the fourth where the
+release falls within a synchronizer's recovery window, so all of them
+are high at the fifth. The first beat on a record, boundary or
+descriptor link is therefore taken at the fourth or fifth edge.
+STATE.core_reset falls within three ``hclk`` cycles after the readies
+rise, and an access to a core register whose address phase follows is
+taken. The first descriptor after the reset is taken as the first of a
+file.
 
 8.3 AHB-Lite reset
 ------------------
@@ -479,11 +498,25 @@ slave is reset at the first or the second edge after it. During the reset
 transfer in progress is abandoned. The core keeps running, so the links,
 the counters and the LENGTH registers are not affected.
 
-A core register access whose bridge request was raised before an
-``hclk`` edge at which ``hresetn`` is low completes once in the core.
-A write then takes effect, and a read of HITS_LO takes its snapshot. Its
-acknowledge is dropped. An access whose request had not yet been raised
-is dropped. No request is raised at an edge at which ``hresetn`` is low.
+The data-phase cycles of a transfer are counted from 0 here, cycle 0
+being the ``hclk`` cycle that follows its address-phase edge. The bridge
+request of a core register access rises at the end of cycle 1, at the
+second ``hclk`` edge after the address phase, when the address phase is
+at least 3 ``hclk`` edges after the end of the previous core register
+access. Otherwise the request waits for the handshake of that access to
+end, and it rises no later than the 5th ``hclk`` edge after the end of
+that access.
+
+No request is raised at an edge at which ``hresetn`` is low. An access
+is therefore dropped when ``hresetn`` is low at the edge at which its
+request would rise, or at an earlier edge of the transfer. An access
+whose request has risen completes once in the core, whenever
+``hresetn`` falls after that. A write then takes effect, and a read of
+HITS_LO takes its snapshot. Its acknowledge is dropped. For an access
+whose request rises at the end of cycle 1, a write is dropped when
+``hresetn`` falls in cycle 0 or 1 and made when it falls in cycle 2 or
+later. A fall that is not timed to ``hclk`` can count in the cycle in
+which it falls or in the next one.
 
 ``hresetn`` is released synchronously to ``hclk``. A transfer whose
 address phase is at the first ``hclk`` edge at which ``hresetn`` is high
@@ -573,6 +606,10 @@ Core register access and an          The transfer is abandoned. The access is ma
 Record, boundary or descriptor       No beat is taken at an edge at which the ready
 beat and a core reset                is low. A beat taken earlier is lost.
 Hit and a core reset                 ``hit_valid`` falls, and the hit is lost.
+A transfer on a record, boundary,    The order is free, so the transfer at that
+descriptor or hit link and a         edge may or may not be made.
+``core_rst_n`` fall exactly at one
+rising ``core_clk`` edge
 Two beats of one part                Both are written to the same memory word. Where
                                      both wait in the queue together their order is
                                      free, so the word keeps either. The straddle
@@ -581,8 +618,9 @@ A P beat and an S beat waiting       Written in the same cycle, one to each vect
 together                             memory.
 Boundary beat and a stitch read      The read waits at most one cycle for a beat
 of the same vector memory            already waiting for that memory, and then goes
-                                     first. Beats wait behind it, with ``bnd_ready``
-                                     low while two beats wait.
+                                     first. Beats wait behind it in the 2-entry
+                                     queue, and ``bnd_ready`` falls while the queue
+                                     may fill.
 Part written and its slot freed      This needs a beat that breaks the rules of
 in the same cycle                    section 4. The write wins, so the part counts
                                      as present for the block that next uses the

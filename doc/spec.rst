@@ -45,8 +45,9 @@ Unit                Count  Function
                            flags
 ``hor_index``       1      descriptor port register, running base, base SRAM,
                            slot table, slot release and ``desc_ready``
-``hor_stitch``      1      boundary load, straddle matrix, two result registers,
-                           column walk, 4-entry straddle FIFO, walk frontier
+``hor_stitch``      1      boundary reads and load, straddle matrix, two result
+                           registers, column walk, 4-entry straddle FIFO with a
+                           look-ahead at its second entry, walk frontier
 ``hor_merge``       1      two delivery channels with staging FIFOs and credits,
                            ordering decision, base read-ahead, offset check, base
                            add, output skid register
@@ -55,7 +56,8 @@ Unit                Count  Function
                            side, length table, ERRORS and counters)
 wrappers                   ``hor_ram_128x64``, ``hor_ram_64x256``,
                            ``hor_ram_32x46``, ``hor_clock_gate``, ``hor_sync``,
-                           ``hor_reset_sync``
+                           ``hor_reset_sync`` (one for the core, one for the
+                           port gates)
 ==================  =====  =========================================================
 
 2 Port registers
@@ -65,13 +67,15 @@ Every port is registered at the block edge, so that the port budgets hold
 for any placement of the units behind the port registers. Between a pin
 and its flip-flop there is at most that register's own enable, which for
 ``rec_valid`` and ``desc_valid`` also drives the clock gate of the port
-register. The lane and the block index keep their valid pins away from
-their ready flip-flops, so each ready flip-flop assumes that a beat is
-taken whenever it is high. The exceptions are the following:
+register. The lanes, the boundary unit and the block index keep their
+valid pins away from their ready flip-flops, so each ready flip-flop
+assumes that a beat is taken whenever it is high. The exceptions are the
+following:
 
 1. Each ready output and ``hit_valid`` is the AND of its flip-flop and the
-   synchronized core reset. The reset synchronizer clears asynchronously,
-   so no transfer is accepted once ``core_rst_n`` has fallen.
+   output of the port reset synchronizer ``u_port_reset_sync``
+   (section 6.2). That synchronizer clears asynchronously, so no transfer
+   is accepted once ``core_rst_n`` has fallen.
 2. ``hit_ready`` drives the load enables of the 2-entry output skid
    register, its valid and full flags, and the two event flags of the hit
    counters (``event_hit`` and ``event_straddle``). The merge pipeline
@@ -82,10 +86,10 @@ taken whenever it is high. The exceptions are the following:
    the slave's own state. The reads of ID, INFO and STATE need this to
    answer with no wait state. ``hwdata`` goes straight into the bridge
    write-data register.
-4. ``core_rst_n`` reaches the asynchronous clear of the reset
-   synchronizer, and in test mode the core reset net. ``hresetn`` is the
-   synchronous reset of the slave's flip-flops and also holds back a
-   bridge request (section 6.2).
+4. ``core_rst_n`` reaches the asynchronous clear of both reset
+   synchronizers, and in test mode the core reset net and the port
+   gates. ``hresetn`` is the synchronous reset of the slave's flip-flops
+   and also holds back a bridge request (section 6.2).
 
 3 Pipeline
 ==========
@@ -104,7 +108,7 @@ Edge  Register loaded                                                 Unit
 0     port register, at the record transfer                           ``hor_lane``
 1     head of the prefetch buffer, through the empty-buffer bypass    ``hor_lane``
 2     delivery register of the lane                                   ``hor_lane``
-3     staging FIFO head of the channel, from the registered 16:1      ``hor_merge``
+3     staging FIFO head of the channel, through the one-hot lane      ``hor_merge``
       select of the delivery registers
 4     decision register, with the block's base and length             ``hor_merge``
 5     add register, after the offset check and base add               ``hor_merge``
@@ -129,11 +133,14 @@ one record per cycle.
 3.2 Boundary path
 -----------------
 
-Boundary n, from block n-1 to block n, is loaded once block n is in the
-slot table, the two halves of P(n-1) and of S(n) are present and a result
-register is free. When the last of those four beats is a P beat and both
-vector SRAMs are free, the boundary reaches the straddle FIFO as the
-following table gives, counted from the transfer of that beat.
+Boundary n, from block n-1 to block n, is read once block n is in the
+slot table and the two halves of P(n-1) and of S(n) are present, as
+section 5, rule 1 allows. It is loaded once both vectors are
+captured and a result register is free. When the last of those four
+beats is a P beat, both vector SRAMs are free and no other boundary is
+being read or waiting for its load, the boundary reaches the straddle
+FIFO as the following table gives, counted from the transfer of that
+beat.
 
 ====  ====================================================================
 Edge  Step
@@ -150,24 +157,28 @@ Edge  Step
 9     first straddle hit, or the done marker, at the straddle FIFO
 ====  ====================================================================
 
-The merge can take the entry at edge 10. A boundary costs about 4 cycles
-of load when the SRAMs are free and max(1, s) cycles of walk for s
-straddle hits.
+The merge can take the entry at edge 10. Where the parts of the next
+boundary are already present, its reads start in the cycle of the
+second-half reads, so its first halves are read at edge 5 and captured at
+edge 6, the load edge of the boundary before, and it is loaded at edge 8.
+Loads from parts already written therefore follow each other about every
+2 cycles. A boundary is walked in max(1, s) cycles for s straddle hits.
 
 3.3 Rate
 --------
 
-The decision takes one record or straddle hit per cycle. A block ends on
-its last-flagged or empty-block record, and the channels swap in the
-cycle in which that record is taken (section 5, rule 3), so a block
-boundary costs no extra cycle. Each lane prefetches three records, so two
+The decision takes one record or straddle hit per cycle. A block
+retires, and the channels swap, in the cycle in which its last record or
+its last straddle hit is taken, whichever is later, once its done marker
+is in the straddle FIFO (section 5, rule 3). A block boundary therefore
+costs no extra cycle. Each lane prefetches three records, so two
 consecutive blocks on one lane need no bubble. The merge reads the base
 of the current block and of the three after it ahead of time, so a swap
 never waits for the base SRAM. The stitch spends 4 cycles on each vector
-SRAM per block (2 writes and 2 reads) and walks a boundary in
-max(1, s) cycles, and the boundary link brings one block per 4 cycles at
-most. The resulting rate is given in the Rombowline-HOR interface
-specification, section 3.5.
+SRAM per block (2 writes and 2 reads), loads a boundary about every 2
+cycles from parts already written and walks it in max(1, s) cycles. The
+boundary link brings one block per 4 cycles at most. The resulting rate
+is given in the Rombowline-HOR interface specification, section 3.5.
 
 4 Units
 =======
@@ -197,14 +208,16 @@ for each channel.
 -----------------
 
 The two entries of the write queue are the boundary port register, each
-loaded straight from the pins under its own enable. ``bnd_ready`` is
-high while at most one entry will be full. Each SRAM is written from
-whichever entry targets it, so a P beat and an S beat can be written in
-the same cycle. Reads from the stitch unit have priority, but a read
-first yields one cycle to a queued write to the same SRAM, so that the
-stitch tends to read while the incoming beats go to the other SRAM. A
-part flag rises at the edge that writes its word, and it clears one edge
-after the slot is freed. A write wins over a release in the same cycle.
+loaded straight from the pins under its own enable. The ready flip-flop
+does not see ``bnd_valid``. It assumes that a beat is taken whenever it
+is high, and it is high while at most one entry will be full, counting
+such a beat. Each SRAM is written from whichever entry targets it, so a
+P beat and an S beat can be written in the same cycle. Reads from the
+stitch unit have priority, but a read first yields one cycle to a queued
+write to the same SRAM, so that the stitch tends to read while the
+incoming beats go to the other SRAM. A part flag rises at the edge that
+writes its word, and it clears one edge after the slot is freed. A write
+wins over a release in the same cycle.
 
 4.3 Block index
 ---------------
@@ -246,6 +259,13 @@ only edge at which the length table is sampled. P(n-1) and S(n) are
 reported consumed one edge later, also for a suppressed boundary. The
 first boundary after reset reports only S, since no block precedes it.
 
+The reads run up to two boundaries ahead of the load, one waiting in the
+vector registers and one being read. A read counter, apart from the load
+counter, selects the next boundary to read, and the read slot register
+holds the block of the boundary being read. The S address is formed from
+that slot and the P address from that slot less one. The reads of a
+boundary start under section 5, rule 1.
+
 Matrix bit (column c, pattern p) is set when pattern p ends at offset c
 of block n. It is bit c of field p of S(n) AND bit L(p)-c-2 of field p of
 P(n-1), which is bit c of the reversed P field shifted right by 9-L(p).
@@ -261,8 +281,12 @@ that flags two or more set bits marks the column's end. The last hit of a
 boundary and its done marker are pushed in the same cycle. The walk
 advances only while the FIFO holds at most 2 entries, judged before the
 merge's pop, so the pop never reaches the walk. The 4-entry FIFO is kept
-in order from its head, and the pop selects between two next states that
-are formed before it.
+in order from its head. Its three next states (no pop, a pop of the head,
+and a pop of a head hit together with the done marker behind it) are
+formed before the merge's pops, which select among them last. Since the
+walk pushes only while the third entry is empty, the pushes of a cycle
+always land behind the entries that stay. The FIFO also tells the merge
+whether its second entry is a done marker.
 
 4.5 Merge front
 ---------------
@@ -270,14 +294,17 @@ are formed before it.
 Channel c serves the blocks whose sequence number has parity c. Each
 channel keeps the sequence number of the block that it fills. Once that
 block is in the slot table, the channel looks up the block's lane and
-grants that lane its free staging entries. The registered 16:1 select
-takes the chosen lane's delivery register into the staging FIFO, which
-is a head register and 4 entries behind it. A record is written to the
-entries whenever the head is occupied, so the pop reaches only the head
-and the pointers. When an end record enters, the channel moves on to the
-block two ahead. The credit loop (pop, credit message, lane count, lane
-delivery register, staging FIFO) takes 4 edges, one less than the
-FIFO's 5 entries.
+grants that lane its free staging entries. At the grant it loads a
+one-hot lane select of 16 bits, and the lane number of its credit
+messages, into registers of its own. The select takes the chosen lane's
+delivery register into the staging FIFO as an AND-OR over the 16
+delivery registers, so no 4-bit lane number fans out across it. The
+staging FIFO is a head register and 4 entries behind it. A record is
+written to the entries whenever the head is occupied, so the pop reaches
+only the head and the pointers. When an end record enters, the channel
+moves on to the block two ahead. The credit loop (pop, credit message,
+lane count, lane delivery register, staging FIFO) takes 4 edges, one
+less than the FIFO's 5 entries.
 
 The decision serves the current block, whose sequence number is held in a
 counter, through that block's channel head, the straddle FIFO head and
@@ -309,19 +336,31 @@ two is described in section 6.1.
 ==============================
 
 The rules below fix the ordering machinery. They are checked by the
-message model and the merge-front model in ``model/``.
+message model and the merge-front model in ``model/``, except the vector
+reads of rule 1 and the look-ahead at the done marker of rules 2 and 3,
+which the models leave out and the testbench covers (section 11.3).
 
 1. The stitch unit walks at most one boundary ahead of the merge front.
    It counts the boundaries whose walk has started and whose done marker
    the merge has not yet popped, and starts a new walk only while that
    count is at most 1. The walk of the boundary into block n therefore
    starts only once block n-2 has retired, and the straddle FIFO holds
-   entries of the retiring block and the next one only. Loading is not
-   bound by this rule, so two loaded boundaries can wait in the result
-   registers and a third in the vector registers. Each straddle entry
-   carries its block slot, and with the last hit of a boundary the walk
-   pushes a done marker of that slot, also for a boundary with no
+   entries of the retiring block and the next one only. Each straddle
+   entry carries its block slot, and with the last hit of a boundary the
+   walk pushes a done marker of that slot, also for a boundary with no
    straddle hits or a suppressed one.
+
+   Loading is not bound by the walk, so two loaded boundaries can wait in
+   the result registers and a third in the vector registers. The reads of
+   the next boundary start while no read is under way, or in the cycle of
+   the last read grant of the boundary before. Where a boundary is then
+   still waiting for its load, they start only if that boundary has a
+   free result register. Only that boundary can fill that register, so
+   it is loaded no later than the first capture of the next boundary, and
+   no vector is overwritten before its load. A
+   boundary into the first block of a file is loaded only once every
+   boundary ahead of it has been loaded, so it holds back the reads of
+   the boundaries behind it.
 2. The stitch publishes its walk frontier (slot and offset). Every
    straddle hit of that slot below that offset is already in the straddle
    FIFO, and an offset of 8 stands for all of them. The decision takes a
@@ -331,12 +370,21 @@ message model and the merge-front model in ``model/``.
    at a later offset, or when no such hit is at the head and the frontier
    of the current slot has passed o, or when the done marker of the
    current slot is at the head. An empty-block record is taken only with
-   that done marker at the head.
+   that done marker at the head, or together with the last straddle hit
+   of its block when the done marker stands right behind that hit
+   (rule 3).
 3. The end record of a block is taken in order, but the block retires,
-   and the channels swap, only when the done marker of its slot is at the
-   straddle head and no straddle hit of that slot remains. Where that
-   holds in the cycle in which the end record is taken, the swap happens
-   in that same cycle.
+   and the channels swap, only when the done marker of its slot is
+   popped. The straddle FIFO shows whether its second entry is a done
+   marker (``straddle_next_done``), and the marker is popped in one of two
+   ways. With the marker at the head, it is popped once the end record has
+   been taken or in the cycle in which it is taken. With the block's last
+   straddle hit at the head and the marker right behind it, the hit and
+   the marker are popped together (``straddle_pop_done``) when the end
+   record has been taken, or together with the block's empty-block record
+   at the channel head. A block with its done marker already in the FIFO
+   therefore retires in the cycle in which its last record or its last
+   straddle hit is taken, whichever is later.
 4. When a channel is pointed at a block whose descriptor has been taken,
    it sends that block's lane a grant with the slot and the number of
    staging entries free after this cycle's pop. Each later pop sends one
@@ -357,9 +405,10 @@ message model and the merge-front model in ``model/``.
 ``hclk``. Only the register bridge crosses between the two clocks, as a
 four-phase request and acknowledge handshake. For a core register access
 the ``hclk`` side loads the address (``haddr[8:2]``), the write flag and
-``hwdata`` into its bridge registers one edge before it raises the
-request, and only when the previous handshake has ended, which is when
-its request is low and the acknowledge is seen low. The core side makes
+``hwdata`` into its bridge registers at the first ``hclk`` edge after the
+address phase, and it raises the request at the next edge. The load
+waits while the previous handshake has not ended, which is until its
+request is low and the acknowledge is seen low. The core side makes
 the access in the first cycle in which it sees the request, loads its
 read-data register at that edge, and raises the acknowledge one edge
 later. The ``hclk`` side then ends the transfer, takes the read data and
@@ -379,16 +428,26 @@ taking. Every path between the clocks gets a ``set_max_delay
 6.2 Resets
 ----------
 
-The core reset is synchronized by ``hor_reset_sync``, whose two
-flip-flops are cleared asynchronously by ``core_rst_n`` and release its
-output after two ``core_clk`` edges. Every core unit takes that output
-as a synchronous reset, since the kit's scan flip-flop has no
-asynchronous reset, and it also gates the readies and ``hit_valid``.
+The core reset is synchronized by the ``hor_reset_sync`` instance
+``u_core_reset_sync``, whose two flip-flops are cleared asynchronously by
+``core_rst_n`` and release its output after two ``core_clk`` edges. Every
+core unit takes that output as a synchronous reset, since the kit's scan
+flip-flop has no asynchronous reset.
+
+A second instance, ``u_port_reset_sync``, takes the same inputs and gates
+the readies and ``hit_valid`` (section 2). The core copy drives a large
+buffer tree and would reach these ports late. The port copy is a
+separate instance, because synthesis would merge a second flip-flop
+inside one synchronizer with its twin. The two copies can release one
+edge apart. This is safe, since every ready flip-flop rises one edge
+after the core copy releases, so no earlier than the port copy.
+
 Payload registers behind a valid flag are not reset. Clock-gate enables
 are forced on during reset, so that every gated register is cleared. The
 stitch's vector registers clear through an AND at their inputs, and its
 result registers load the matrix of the cleared vectors, which is zero
-from the second reset edge. The synchronizer always gives at least two.
+from the second reset edge. The core synchronizer always gives at least
+two.
 
 The slave's own flip-flops are reset synchronously by ``hresetn``
 itself, which the AHB system releases synchronously to ``hclk``, so an
@@ -409,23 +468,23 @@ the Rombowline-HOR interface specification, section 8.
 6.3 Modes
 ---------
 
-The two modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
-``scan_en`` are 1, every clock gate is open and both clock ports run at
-100 MHz. ``test_mode`` bypasses the reset synchronizer, so that the core
-reset follows ``core_rst_n``. The flow leaves ``scan_en`` and
-``test_mode`` free, so that shift paths get hold repair, and the sign-off
-modes set them by case analysis. Hold is timed in both modes at the FF
-corner.
+The two modes are ``func`` and ``shift``. In ``shift``, ``test_mode``
+and ``scan_en`` are 1, every clock gate is open and both clock ports run
+at 100 MHz. ``test_mode`` bypasses both reset synchronizers, so that the
+core reset and the port gates follow ``core_rst_n``. The flow leaves
+``scan_en`` and ``test_mode`` free, so that shift paths get hold repair,
+and the sign-off modes set them by case analysis. Hold is timed in both
+modes at the FF corner.
 
 6.4 Scan and clock gating
 -------------------------
 
 Every flip-flop is a scan flip-flop except the first stage of each of the
-four synchronizers and the two asynchronous-reset flip-flops of the reset
-synchronizer. No chain mixes clocks or ends on a synchronizer's first
-stage. The chains are stitched by location after placement, and their
-number, clocks and lengths are given in the Rombowline-HOR integration
-notes, section 7.
+four synchronizers and the four asynchronous-reset flip-flops of the two
+reset synchronizers. No chain mixes clocks or ends on a synchronizer's
+first stage. The chains are stitched by location after placement, and
+their number, clocks and lengths are given in the Rombowline-HOR
+integration notes, section 7.
 
 The clock gates are the kit's ``ICGx1_ASAP7_75t_R`` behind
 ``hor_clock_gate``, with the test enable tied to ``scan_en``. They are
@@ -494,6 +553,9 @@ output. A pulse with a slot is carried on two signals, the pulse and its
 8.1 Block index and merge front
 -------------------------------
 
+The signals between the block index and the merge front are listed in
+the following table.
+
 ==========================  ======  ============  ============  ========================================
 Signal                      Width   From, to      Driven by     Meaning
 ==========================  ======  ============  ============  ========================================
@@ -520,6 +582,9 @@ output, which no other unit reads.
 8.2 Block index, boundary unit and stitch unit
 ----------------------------------------------
 
+The signals among the block index, the boundary unit and the stitch unit
+are listed in the following table.
+
 ==========================  ======  =================  ============  ========================================
 Signal                      Width   From, to           Driven by     Meaning
 ==========================  ======  =================  ============  ========================================
@@ -529,11 +594,13 @@ Signal                      Width   From, to           Driven by     Meaning
 ``part_present``            128     boundary, index    register      bit 4s+part, part written since slot
                                     and stitch                       s was last freed
 ``slot_release``            1 + 5   index, boundary    register      pulse and slot, slot freed
-``p_consumed``              1 + 5   stitch, index      register      pulse and slot, P read or suppressed
-``s_consumed``              1 + 5   stitch, index      register      pulse and slot, S read or suppressed
+``p_consumed``              1 + 5   stitch, index      register      pulse and slot, P read and its boundary
+                                                                     loaded, or suppressed
+``s_consumed``              1 + 5   stitch, index      register      pulse and slot, S read and its boundary
+                                                                     loaded, or suppressed
 ``p_read_request``          1       stitch, boundary   register      read of the P SRAM wanted
-``p_read_address``          6       stitch, boundary   register and  word 2 x slot + half, from the load
-                                                       decrement     counter less one
+``p_read_address``          6       stitch, boundary   register and  word 2 x slot + half, from the read
+                                                       decrement     slot register less one
 ``p_read_grant``            1       boundary, stitch   logic         the P read is issued this cycle
 ``p_read_data``             256     boundary, stitch   SRAM          P word, the cycle after the grant
 ``s_read_request``          1       stitch, boundary   register      read of the S SRAM wanted
@@ -550,10 +617,14 @@ The next grant of the slot is written two or more edges after the pulse,
 so the stitch never sees stale flags for a reused slot. ``p_consumed``
 and ``s_consumed`` may pulse in the same cycle for different slots, and
 the first boundary after reset pulses only ``s_consumed``. A request
-stays high until the grant of its second half.
+stays high until the grant of its second half, and through that grant
+where the reads of the next boundary start in the same cycle.
 
 8.3 Stitch unit and merge front
 -------------------------------
+
+The signals between the stitch unit and the merge front are listed in
+the following table.
 
 ==========================  ======  ============  ==================================================
 Signal                      Width   Driven by     Meaning
@@ -563,7 +634,11 @@ Signal                      Width   Driven by     Meaning
 ``straddle_slot``           5       register      slot of the head entry
 ``straddle_offset``         3       register      offset of the head hit within the block
 ``straddle_pattern``        6       register      pattern of the head hit
+``straddle_next_done``      1       AND of        the second entry is a done marker
+                                    registers
 ``straddle_pop``            1       logic         from merge, pop the head at this edge
+``straddle_pop_done``       1       logic         from merge, also pop the done marker behind the
+                                                  head at this edge
 ``frontier_valid``          1       register      the frontier holds a walked column
 ``frontier_slot``           5       register      slot that the walk is on
 ``frontier_offset``         4       register      every straddle hit of that slot below this offset
@@ -572,14 +647,20 @@ Signal                      Width   Driven by     Meaning
 
 ``straddle_pop`` is the merge's decision itself, so that a straddle hit
 can be taken in every cycle. It is high only while ``straddle_valid`` is
-high, and the FIFO updates its head at the edge at which it is high. The
-frontier is set to the slot and offset of each column as it enters
-emission, or to offset 8 for a done marker alone, and to offset 8 when
-the done marker is pushed. ``frontier_valid`` rises with the first column
-after reset and stays high.
+high, and the FIFO updates its head at the edge at which it is high.
+``straddle_pop_done`` is high only with ``straddle_pop``, while the head
+is a straddle hit and ``straddle_next_done`` is high. The FIFO then
+drops the head and the done marker behind it at that edge. The frontier
+is set to the slot and offset of each column as it enters emission, or
+to offset 8 for a done marker alone, and to offset 8 when the done
+marker is pushed. ``frontier_valid`` rises with the first column after
+reset and stays high.
 
 8.4 Lanes and merge front
 -------------------------
+
+The signals between the lanes and the merge front are listed in the
+following table.
 
 ==========================  ======  ============  ==================================================
 Signal                      Width   From, to      Meaning
@@ -601,6 +682,9 @@ are broadcast to all lanes, and each lane takes those with its own number.
 
 8.5 Control and events
 ----------------------
+
+The signals from the control unit and the events that it counts are
+listed in the following table.
 
 ==========================  ============  ==========  ============================================
 Signal                      Width         From        Meaning
@@ -742,28 +826,30 @@ that mean.
 =======
 
 The first synthesis at ``PATTERNS`` = 64 gave 45,618 cells (Yosys,
-mapped to the kit's cells with the hierarchy kept), with 5,788 um2 of
-cell area and 7,675 um2 of macro area. The cells are listed by unit in
-the following table, beside the first estimate.
+mapped to the kit's cells with the hierarchy kept). The frozen RTL
+(section 12) gives 46,255 cells in ``make synth``, with 5,882 um2 of cell
+area and 7,675 um2 of macro area as the floorplan counts them. The cells
+are listed by unit in the following table, beside the first estimate.
 
-=====================  =========  ==============  =========
-Unit                   Instances  First estimate  Synthesis
-=====================  =========  ==============  =========
-``hor_lane``           16         17,600          16,378
-``hor_stitch``         1          9,000           10,887
-``hor_merge``          1          4,500           5,327
-``hor_index``          1          1,500           4,752
-``hor_boundary``       1          700             4,528
-``hor_ctrl``           1          3,000           3,454
-``hor`` own cells      1                          287
-``hor_reset_sync``     1                          5
-Total                                             45,618
-=====================  =========  ==============  =========
+=====================  =========  ==============  ===============  ==========
+Unit                   Instances  First estimate  First synthesis  Frozen RTL
+=====================  =========  ==============  ===============  ==========
+``hor_lane``           16         17,600          16,378           16,440
+``hor_stitch``         1          9,000           10,887           10,752
+``hor_merge``          1          4,500           5,327            5,926
+``hor_index``          1          1,500           4,752            4,797
+``hor_boundary``       1          700             4,528            4,533
+``hor_ctrl``           1          3,000           3,454            3,507
+``hor`` own cells      1                          287              290
+``hor_reset_sync``     2                          5                10
+Total                                             45,618           46,255
+=====================  =========  ==============  ===============  ==========
 
-The block index and the boundary unit came out far above their estimate,
-since their slot table and write queue are wide flip-flop arrays (21
-bits for each of 32 slots, and two 263-bit queue entries with the write
-select behind them). ``PATTERNS`` can only lower the count, so it stays
+The first synthesis had a single reset synchronizer. The block index and
+the boundary unit came out far above their estimate, since their slot
+table and write queue are wide flip-flop arrays (21 bits for each of 32
+slots, and two 263-bit queue entries with the write select behind
+them). ``PATTERNS`` can only lower the count, so it stays
 at 64, the top of its range and the value nearest the 48,000 cells of
 the requirements. The planned size is corrected to about 46,000 cells,
 and no logic is added to reach 48,000.
@@ -913,12 +999,12 @@ The walk of the boundary into block n starts only once block n-2 has
 retired and the previous walk has pushed its done marker (section 5,
 rule 1). It publishes the frontier as the first column enters emission,
 pushes one hit per cycle, and pushes the last hit together with the done
-marker. The decision follows section 5, rules 2 and 3. A channel whose
-target has been taken as a descriptor sends a grant from its registered
-state with the entries free after that cycle's pop, each later pop sends
-one slot-tagged credit, and the end record closes the lane's counter
-(section 5, rule 4). A lane delivers its head on a channel only by its
-own counter.
+marker. The decision follows section 5, rules 2 and 3, without the
+look-ahead at the done marker. A channel whose target has been taken as
+a descriptor sends a grant from its registered state with the entries
+free after that cycle's pop, each later pop sends one slot-tagged
+credit, and the end record closes the lane's counter (section 5, rule
+4). A lane delivers its head on a channel only by its own counter.
 
 The first version of this model, with record offsets 2, 5 and 9, equal
 record offsets and the emission stage as a cycle of its own, passed
@@ -948,7 +1034,8 @@ other pair. The model therefore leaves out the following:
    straddle hit, records at equal offsets and blocks of more than two
    records.
 3. The vector reads and the matrix of the stitch. A load is the start of
-   its walk, and P(n-1) counts as read at that point.
+   its walk, and P(n-1) counts as read at that point. The reads that run
+   ahead of the load (section 5, rule 1) are covered by the testbench.
 4. The lane SRAM and prefetch buffer, the base read-ahead, the offset
    check, the base add and the output skid register, which appear only
    as the stall.
@@ -956,6 +1043,10 @@ other pair. The model therefore leaves out the following:
    covers. A slot is freed once its block has retired and its P vector
    has been read.
 6. Resets, length-table writes and malformed input.
+7. The look-ahead at the done marker of section 5, rules 2 and 3. The
+   model retires a block only with its done marker at the straddle head,
+   so the pop of a last straddle hit together with its marker is covered
+   by the testbench alone, in its ordering and random runs.
 
 11.4 Counterexamples
 --------------------
@@ -990,8 +1081,9 @@ The traces are as follows.
    order rule demands, and the channels swap with it. The straddle hit
    and the done marker of block 1 stay at the head of the straddle FIFO,
    where the decision, which looks only at entries of the current block,
-   never takes them. The fix retires a block only once its done marker is
-   at the head. The traffic case ``tests/cases/straddle_stranded.json``
+   never takes them. The fix retires a block only when its done marker is
+   popped, from the head or right behind the block's last straddle hit.
+   The traffic case ``tests/cases/straddle_stranded.json``
    holds the same blocks.
 2. ``credit_overflow``. Each lane held its own credits of each channel,
    and a credit returned to the lane that used it. Block 0 (lane 0) sends
@@ -1100,3 +1192,11 @@ Case                       Content
 ``lane_alternation``       blocks alternating between lanes and staying on one
 ``slot_reuse``             a new file at block 1, slots 0 and 1 used again
 =========================  ==================================================
+
+12 RTL freeze
+=============
+
+The RTL is frozen at commit ``b9a0d1c``. A later change to the RTL needs
+a reason from a report, a review finding or a failing test, and it is
+listed in this section with its commit and that reason. No change has
+been made since the freeze.

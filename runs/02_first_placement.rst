@@ -17,13 +17,13 @@ The tool's own lines, from ``build/flow/place/summary.txt``::
 
     setup WNS, slow (ps)                 -143.4
     setup TNS, slow (ps)                -1990.8
-
-These two figures were read after an unconnected global route, without
-parasitics. Read again with placement parasitics, the worst slack of this
-run was -187 ps. The summary of later runs gives both.
     cells (no taps, no macros)            49144
     SLVT fraction of cells                0.005
     utilization of the core               0.564
+
+The two slack figures were read after an unconnected global route, without
+parasitics. Read again with placement parasitics, the worst slack of this
+run was -187 ps. The summary of later runs gives both.
 
 The worst paths all started at ``scan_en`` and ``test_mode``, for
 example::
