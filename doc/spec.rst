@@ -717,22 +717,22 @@ macros of section 10 fill 52% of that L, which gives
 
 for a cell and macro area A. S is rounded up to a multiple of 1.08 um
 (20 sites and 4 rows), and the notch corner is rounded to 0.54 um. The
-first floorplan gives the figures in the following table.
+floorplan of the frozen RTL (run 05) gives the figures in the following table.
 
 ==================================  ============
 Quantity                            Value
 ==================================  ============
-core needed at 52%                  25,888.6 um2
-side, exact                         176.02 um
-side S                              176.04 um
-notch from x                        105.84 um
-notch from y                        114.48 um
-L-shaped core                       25,912.7 um2
-utilization of the core             0.520
+core needed at 52%                  26,070.3 um2
+side, exact                         176.62 um
+side S                              177.12 um
+notch from x                        106.38 um
+notch from y                        115.02 um
+L-shaped core                       26,218.0 um2
+utilization of the core             0.517
 ==================================  ============
 
 In the database the die is the bounding square. The notch, from
-(105.84, 114.48) to the northeast corner, gets a hard placement blockage
+(106.38, 115.02) to the northeast corner, gets a hard placement blockage
 and routing obstructions on M1 to M7. The hand-off abstract describes the
 L instead, as the integration notes give in section 3.
 
