@@ -13,6 +13,7 @@ file delete $out/summary.txt
 read_db $build/place/$design.odb
 read_constraints $sdc_func
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 set_dont_use $dont_use
 set_wire_parasitics
@@ -25,28 +26,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The tree builder would put the SRAMs on a tree of their own and clock them
 # early. Their clock pins leave the core_clk net here and join the register
 # tree once it is built.
-set clock_net  [[$block findBTerm core_clk] getNet]
-set sram_pins  {}
+set clock_net [[$block findBTerm core_clk] getNet]
+set sram_pins {}
 foreach iterm [$clock_net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend sram_pins $iterm
+        dict lappend sram_pins [[$iterm getInst] getName] [[$iterm getMTerm] getName]
     }
 }
-foreach iterm $sram_pins {
-    $iterm disconnect
-}
-
-# Flops clocked straight from the port, with no clock gate between; the SRAMs
-# join the tree beside the nearest of them.
-set registers {}
-foreach cell [all_registers -edge_triggered -cells] {
-    dict set registers [get_full_name $cell] 1
-}
-set free_flops {}
-foreach iterm [$clock_net getITerms] {
-    set inst [$iterm getInst]
-    if {[dict exists $registers [$inst getName]]} {
-        lappend free_flops $inst
+dict for {sram pins} $sram_pins {
+    foreach pin $pins {
+        [[$block findInst $sram] findITerm $pin] disconnect
     }
 }
 
@@ -55,68 +44,392 @@ foreach iterm [$clock_net getITerms] {
 # ----------------------------------------------------------------
 
 # BUFx12 throughout, with trunks estimated on M5, whose resistance is a third
-# of the platform's default clock wire.
+# of the platform's default clock wire. The clock gates go on a tree of their
+# own, ahead of the registers, by the insertion delay of their branches. They
+# are clustered in pairs at most 20 um apart: the default of four across 94 um
+# left the lane port registers 60 ps early or late.
 set clock_buffer BUFx12_ASAP7_75t_$vt_main
 clock_tree_synthesis \
     -root_buf $clock_buffer \
     -buf_list [list $clock_buffer] \
     -sink_clustering_enable \
-    -balance_levels \
+    -macro_clustering_size 2 \
+    -macro_clustering_max_diameter 20 \
     -repair_clock_nets
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_cts -out_file $out/cts.txt
+
+# ----------------------------------------------------------------
+# Register tree against the clock gates
+# ----------------------------------------------------------------
+
+# The tree builder drives the registers without a clock gate from a tree of
+# their own, which it delays to meet the gated branches, but only roughly: it
+# left them 25 to 35 ps late against the mean. Most of the record and
+# boundary port registers sit there. While their mean lies more than 15 ps
+# from the mean of all registers, the root of that tree takes its clock one
+# buffer earlier, or gets one more buffer in front.
+proc clock_driver {iterm} {
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    return [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+}
+
+set register_net  [$block findNet "[$clock_net getName]_regs"]
+set register_root [[$register_net getFirstOutput] getInst]
+set tree_report [open $out/register_tree.txt w]
+foreach step {1 2 3} {
+    set latencies [register_latencies core_clk means]
+    set free {}
+    dict for {name times} $latencies {
+        set node [$block findInst $name]
+        set pin  CLK
+        while {1} {
+            set driver [clock_driver [$node findITerm $pin]]
+            if {$driver eq "" || [[$driver getMaster] getName] ne $clock_buffer} break
+            if {$driver eq $register_root} {
+                lappend free $name
+                break
+            }
+            set node $driver
+            set pin  A
+        }
+    }
+    set bias [expr {[tcl::mathop::+ {*}[lmap name $free { dict get $latencies $name slow }]] / [llength $free] - [dict get $means slow]}]
+    puts $tree_report [format "step %d  %5d registers on %s  %6.1f ps from the mean at the slow corner" $step [llength $free] [$register_root getName] $bias]
+    if {abs($bias) <= 15} break
+
+    set input  [$register_root findITerm A]
+    set driver [clock_driver $input]
+    if {$bias > 0} {
+        if {$driver eq "" || [[$driver getMaster] getName] ne $clock_buffer} break
+        $input disconnect
+        $input connect [[$driver findITerm A] getNet]
+    } else {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] "register_tree_buffer_$step"]
+        set net    [odb::dbNet_create $block "register_tree_clock_$step"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$input getNet]
+        [$buffer findITerm Y] connect $net
+        $input disconnect
+        $input connect $net
+        $buffer setLocation {*}[$register_root getLocation]
+        $buffer setPlacementStatus PLACED
+    }
+    estimate_parasitics -placement
+}
+close $tree_report
 
 # ----------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ----------------------------------------------------------------
 
-# Each SRAM gets a buffer like the leaf buffer of its nearest free flop, fed
-# from that leaf buffer's input, so that it is clocked with the registers.
-proc distance {inst x y} {
+# Buffers of the ungated core_clk tree, found from the port down to the clock
+# gates and registers, with the clock arrival at their outputs and whether
+# they drive registers. Dummy loads drive nothing and are left out.
+proc tree_arrivals {} {
+    global clock_net clock_buffer
+    set arrivals {}
+    set nets [list $clock_net]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || [[$inst getMaster] getName] ne $clock_buffer} continue
+                set output [[$inst findITerm Y] getNet]
+                if {$output eq "NULL"} continue
+                set leaf 0
+                foreach load [$output getITerms] {
+                    set master [[$load getInst] getMaster]
+                    if {[$load isInputSignal] && [$master getName] ne $clock_buffer && ![string match ICG* [$master getName]]} { set leaf 1 }
+                }
+                dict set arrivals $inst [dict merge [pin_arrival "[$inst getName]/Y" core_clk] [dict create leaf $leaf]]
+                lappend next $output
+            }
+        }
+        set nets $next
+    }
+    return $arrivals
+}
+
+proc distance_um {inst x y} {
+    global dbu
     set box [$inst getBBox]
-    return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2 - $x}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2 - $y}]
+    return [expr {(abs($dx) + abs($dy)) / double($dbu)}]
 }
 
-set srams {}
-foreach iterm $sram_pins {
-    dict lappend srams [$iterm getInst] $iterm
+# Each SRAM is clocked by a buffer 2 um outside its clock pins, fed from the
+# input of the tree buffer whose output arrival is nearest the mean arrival at
+# the registers that write and read the SRAM, at both corners. A far tap costs
+# 0.5 ps for each um of wire added to the tree. Two more passes correct each
+# choice that missed by more than 10 ps by the error seen, and each SRAM keeps
+# the best tap found. The buffers are legalized at once, since a buffer moved
+# later drags the tap's wire and delays every other branch of that net.
+set arrivals [tree_arrivals]
+set latencies [register_latencies core_clk means]
+set targets {}
+dict for {sram pins} $sram_pins {
+    set talkers [sram_registers $sram $pins $latencies]
+    foreach corner $corners {
+        set values [lmap name $talkers { dict get $latencies $name $corner }]
+        dict set targets $sram $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
 }
 
-set sram_report [open $out/sram_clocks.txt w]
-dict for {sram pins} $srams {
-    set box [[lindex $pins 0] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-
-    set nearest [lindex $free_flops 0]
-    foreach flop $free_flops {
-        if {[distance $flop $x $y] < [distance $nearest $x $y]} { set nearest $flop }
+proc join_sram {sram pins tap} {
+    global block
+    set inst   [$block findInst $sram]
+    set name   "${sram}_clock_buffer"
+    set buffer [$block findInst $name]
+    if {$buffer eq "NULL"} {
+        set box    [[$inst findITerm [lindex $pins 0]] getBBox]
+        set buffer [odb::dbInst_create $block [$tap getMaster] $name]
+        set net    [odb::dbNet_create $block "${sram}_clock"]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        foreach pin $pins {
+            [$inst findITerm $pin] connect $net
+        }
+        set macro [$inst getBBox]
+        set width [[$tap getMaster] getWidth]
+        set gap   [expr {2 * [$block getDbUnitsPerMicron]}]
+        if {[$box xCenter] - [$macro xMin] < [$macro xMax] - [$box xCenter]} {
+            set x [expr {[$macro xMin] - $gap - $width}]
+        } else {
+            set x [expr {[$macro xMax] + $gap}]
+        }
+        $buffer setLocation $x [$box yCenter]
+        $buffer setPlacementStatus PLACED
+    } else {
+        [$buffer findITerm A] disconnect
     }
-    set leaf_net [[$nearest findITerm CLK] getNet]
-    set leaf_buffer ""
-    foreach iterm [$leaf_net getITerms] {
-        if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
-    }
-    if {$leaf_buffer eq ""} {
-        error "no leaf buffer drives [$nearest getName]"
-    }
-
-    set name   [$sram getName]
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "${name}_clock_buffer"]
-    set net    [odb::dbNet_create $block "${name}_clock"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    foreach iterm $pins {
-        $iterm connect $net
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts $sram_report [format "%-40s beside %-40s from %s" $name [$nearest getName] [[[$leaf_buffer findITerm A] getNet] getName]]
+    [$buffer findITerm A] connect [[$tap findITerm A] getNet]
 }
-close $sram_report
+
+set corrections {}
+set best_taps {}
+set report [open $out/sram_clocks.txt w]
+foreach pass {1 2 3} {
+    dict for {sram pins} $sram_pins {
+        if {[dict exists $best_taps $sram] && [lindex [dict get $best_taps $sram] 1] <= 10} continue
+        set box [[[$block findInst $sram] findITerm [lindex $pins 0]] getBBox]
+        set best ""
+        dict for {buffer times} $arrivals {
+            set cost [expr {0.5 * [distance_um $buffer [$box xCenter] [$box yCenter]]}]
+            foreach corner $corners {
+                set predicted [dict get $arrivals $buffer $corner]
+                if {[dict exists $corrections $sram]} {
+                    set predicted [expr {$predicted + [dict get $corrections $sram $corner]}]
+                }
+                set cost [expr {$cost + abs($predicted - [dict get $targets $sram $corner])}]
+            }
+            if {$best eq "" || $cost < $best_cost} {
+                set best $buffer
+                set best_cost $cost
+            }
+        }
+        dict set taps $sram $best
+        join_sram $sram $pins $best
+    }
+    detailed_placement
+    estimate_parasitics -placement
+
+    puts $report "pass $pass"
+    dict for {sram tap} $taps {
+        set arrival [pin_arrival "$sram/[lindex [dict get $sram_pins $sram] 0]" core_clk]
+        set miss 0
+        foreach corner $corners {
+            dict set corrections $sram $corner [expr {[dict get $arrival $corner] - [dict get $arrivals $tap $corner]}]
+            set miss [expr {max($miss, abs([dict get $arrival $corner] - [dict get $targets $sram $corner]))}]
+        }
+        if {![dict exists $best_taps $sram] || $miss < [lindex [dict get $best_taps $sram] 1]} {
+            dict set best_taps $sram [list $tap $miss]
+        }
+        puts $report [format "  %-36s from %-34s slow %6.1f for %6.1f  fast %6.1f for %6.1f" $sram [$tap getName] \
+            [dict get $arrival slow] [dict get $targets $sram slow] [dict get $arrival fast] [dict get $targets $sram fast]]
+    }
+}
+close $report
+
+dict for {sram best} $best_taps {
+    if {[lindex $best 0] ne [dict get $taps $sram]} {
+        join_sram $sram [dict get $sram_pins $sram] [lindex $best 0]
+    }
+}
 
 detailed_placement
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------
+# Port registers at the mean arrival
+# ----------------------------------------------------------------
+
+# Sign-off holds the port registers within 30 ps of the mean arrival of their
+# clock on ASAP7. Each group of port registers on one clock gate or one leaf
+# net that lies more than 20 ps from the mean is moved as a whole, leaving
+# 10 ps for routing. An early group gets a buffer in front of its gate or its
+# registers. A late group is fed from an earlier branch net of the ungated
+# tree, the one whose arrival best removes its offset at both corners, at
+# 0.5 ps for each um of wire: its gate, or the leaf buffer of a large group, is moved
+# there, and a small group gets a buffer of its own beside it fed from there,
+# since a register wired straight to an upper net sees a slow edge (over
+# 90 ps at the slow corner). A late move that leaves its group further from
+# the mean is taken back in the next round. A group moves at most three times
+# early or twice late, and never back.
+set balance_limit 20
+set ports [port_registers]
+
+proc group_offset {members latencies means corner} {
+    set values [lmap member $members { expr {[dict get $latencies $member $corner] - [dict get $means $corner]} }]
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+set balance_index 0
+set moved {}
+set trials {}
+set balance_report [open $out/port_balance.txt w]
+foreach round {1 2 3 4 5 6} {
+    set latencies [register_latencies core_clk means]
+    set arrivals  [tree_arrivals]
+
+    # Groups by clock gate, or by leaf net for registers without one
+    set groups {}
+    foreach name $ports {
+        if {![dict exists $latencies $name]} continue
+        set inst  [$block findInst $name]
+        set clock [$inst findITerm CLK]
+        set gate  ""
+        set node  $inst
+        while {1} {
+            set driver [clock_driver [$node findITerm [expr {$node eq $inst ? "CLK" : "A"}]]]
+            if {$driver eq "" || [[$driver getMaster] getName] ne $clock_buffer} {
+                if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} { set gate $driver }
+                break
+            }
+            set node $driver
+        }
+        set key [expr {$gate ne "" ? [list gate [$gate getName]] : [list leaf [[$clock getNet] getName]]}]
+        dict lappend groups $key $name
+    }
+
+    # Late moves that left their group further from the mean go back
+    set moves 0
+    dict for {key trial} $trials {
+        lassign $trial iterm net before members
+        set after [group_offset $members $latencies $means slow]
+        if {abs($after) > abs($before)} {
+            $iterm disconnect
+            $iterm connect $net
+            dict set moved $key {1 1}
+            incr moves
+            puts $balance_report [format "round %d  %-60s back to %s, it had moved from %6.1f to %6.1f" \
+                $round [lindex $key 1] [$net getName] $before $after]
+        }
+    }
+    set trials {}
+    if {$moves} {
+        detailed_placement
+        estimate_parasitics -placement
+        continue
+    }
+
+    dict for {key members} $groups {
+        lassign $key kind owner
+        set slow [group_offset $members $latencies $means slow]
+        set fast [group_offset $members $latencies $means fast]
+        if {abs($slow) <= $balance_limit && abs($fast) <= $balance_limit} continue
+        set late [expr {abs($slow) > $balance_limit ? $slow > 0 : $fast > 0}]
+        set before [expr {[dict exists $moved $key] ? [dict get $moved $key] : {}}]
+        if {[llength $before] && ([lindex $before 0] != $late || [llength $before] >= 2 + !$late)} continue
+
+        if {$kind eq "gate"} {
+            set loads [list [[$block findInst $owner] findITerm CLK]]
+        } else {
+            set loads [lmap member $members { [$block findInst $member] findITerm CLK }]
+        }
+
+        set points [lmap iterm $loads { [$iterm getInst] getLocation }]
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+        set source [[lindex $loads 0] getNet]
+        set rewire 0
+        if {$late} {
+            set driver [clock_driver [lindex $loads 0]]
+            if {$driver eq "" || [[$driver getMaster] getName] ne $clock_buffer} continue
+            if {$kind eq "gate"} {
+                set rewire 1
+            } else {
+                set pin    [$driver findITerm A]
+                set revert [$pin getNet]
+                set driver [clock_driver $pin]
+                if {[llength $loads] > 4} {
+                    set loads  [list $pin]
+                    set rewire 1
+                }
+            }
+            if {$driver eq "" || ![dict exists $arrivals $driver]} continue
+
+            # The tap whose arrival lies earlier by the group's offset
+            set wanted [dict create slow [expr {[dict get $arrivals $driver slow] - $slow}] fast [expr {[dict get $arrivals $driver fast] - $fast}]]
+            set best ""
+            dict for {buffer times} $arrivals {
+                if {[dict get $times leaf] || [dict get $times slow] >= [dict get $arrivals $driver slow]} continue
+                set cost [expr {0.5 * [distance_um $buffer $x $y]}]
+                set miss 0
+                foreach corner $corners {
+                    set error [expr {abs([dict get $times $corner] - [dict get $wanted $corner])}]
+                    set cost  [expr {$cost + $error}]
+                    set miss  [expr {max($miss, $error)}]
+                }
+                if {$best eq "" || $cost < $best_cost} {
+                    set best $buffer
+                    set best_cost $cost
+                    set best_miss $miss
+                }
+            }
+            if {$best eq "" || $best_miss >= max(abs($slow), abs($fast))} continue
+            set source [[$best findITerm Y] getNet]
+        }
+
+        if {$rewire} {
+            set iterm [lindex $loads 0]
+            dict set trials $key [list $iterm [$iterm getNet] $slow $members]
+            $iterm disconnect
+            $iterm connect $source
+            set action "[[$iterm getInst] getName] from [$source getName]"
+        } else {
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] "port_balance_buffer_$balance_index"]
+            set output [odb::dbNet_create $block "port_balance_clock_$balance_index"]
+            incr balance_index
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $source
+            [$buffer findITerm Y] connect $output
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $output
+            }
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            if {$late} {
+                dict set trials $key [list [$buffer findITerm A] $revert $slow $members]
+            }
+            set action "behind a new buffer from [$source getName]"
+        }
+        dict lappend moved $key $late
+        incr moves
+        puts $balance_report [format "round %d  %-60s %4d registers  slow %6.1f  fast %6.1f  %s" \
+            $round $owner [llength $members] $slow $fast $action]
+    }
+    if {!$moves} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+close $balance_report
 
 # ----------------------------------------------------------------
 # Port budgets on the built tree
@@ -130,7 +443,45 @@ read_constraints $sdc_func
 report_clock_skew -setup > $out/clock_skew.txt
 report_clock_latency >> $out/clock_skew.txt
 timing_summary $out/summary.txt "after the tree, before repair"
-
-# Sign-off holds port registers within 5% of the period or 30 ps of the mean on ASAP7.
 set port_skew_limit 30
 port_register_skew $out/summary.txt "port registers, before repair" $port_skew_limit
+sram_clock_report $out/summary.txt $sram_pins
+
+# ----------------------------------------------------------------
+# Timing repair at both corners
+# ----------------------------------------------------------------
+
+repair_design
+repair_timing -setup -repair_tns 100
+
+# The SRAM inputs need 50 ps of hold at every corner, and fast-corner hold is
+# checked with the same 8 ps uncertainty, so hold is repaired with a margin.
+# The kit's delay cells, which the general don't-use list bars with the other
+# weak cells, are let in for this: one of them replaces a chain of buffers.
+set delay_cells [get_lib_cells */HB*_ASAP7_75t_$vt_main]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 10
+set_dont_use $delay_cells
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_supplies
+estimate_parasitics -placement
+check_constraints
+
+write_db $out/$design.odb
+
+# ----------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------
+
+timing_summary $out/summary.txt "after repair"
+port_register_skew $out/summary.txt "port registers, after repair" $port_skew_limit
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -corner slow \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/timing.txt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -corner fast \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/hold.txt
+tee -quiet -file $out/cells.txt {report_cell_usage -verbose}

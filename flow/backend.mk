@@ -1,0 +1,96 @@
+# ----------------------------------------------------------------
+# backend.mk    Make targets from clock tree to hand-off views
+# ----------------------------------------------------------------
+
+# Included after flow.mk, whose stamp rule and FLOW_BUILD it uses. Each stage
+# rebuilds when the content of its inputs changes.
+
+SDC_FILES     = $(wildcard constraints/*.sdc)
+CTS_INPUTS    = $(FLOW_BUILD)/place/hor.odb flow/cts.tcl flow/reports.tcl flow/settings.tcl $(SDC_FILES)
+GRT_INPUTS    = $(FLOW_BUILD)/cts/hor.odb flow/grt.tcl flow/reports.tcl flow/settings.tcl $(SDC_FILES)
+DRT_INPUTS    = $(FLOW_BUILD)/grt/hor.odb flow/drt.tcl flow/settings.tcl
+FINAL_INPUTS  = $(FLOW_BUILD)/drt/hor.odb flow/final.tcl flow/reports.tcl flow/settings.tcl $(SDC_FILES)
+GDS_INPUTS    = $(FLOW_BUILD)/final/hor.def flow/gds.tcl flow/settings.tcl
+VIEWS_INPUTS  = $(FLOW_BUILD)/final/hor.odb $(FLOW_BUILD)/final/hor.spef flow/views.tcl flow/settings.tcl $(SDC_FILES)
+
+VIEWS = $(addprefix $(FLOW_BUILD)/views/,hor.lef hor.v hor.spef hor.sdc hor_slow.lib hor_fast.lib)
+
+.PHONY: cts grt drt final gds views lef-notch-test
+
+cts:   $(FLOW_BUILD)/cts/hor.odb
+grt:   $(FLOW_BUILD)/grt/hor.odb
+drt:   $(FLOW_BUILD)/drt/hor.odb
+final: $(FLOW_BUILD)/final/hor.odb
+gds:   $(FLOW_BUILD)/final/hor.gds
+views: $(VIEWS)
+
+# ----------------------------------------------------------------
+# Input hashes
+# ----------------------------------------------------------------
+
+$(FLOW_BUILD)/cts/inputs.sha: $(FLOW_BUILD)/place/hor.odb flow-stamp
+	$(call stamp,$(CTS_INPUTS))
+
+$(FLOW_BUILD)/grt/inputs.sha: $(FLOW_BUILD)/cts/hor.odb flow-stamp
+	$(call stamp,$(GRT_INPUTS))
+
+$(FLOW_BUILD)/drt/inputs.sha: $(FLOW_BUILD)/grt/hor.odb flow-stamp
+	$(call stamp,$(DRT_INPUTS))
+
+$(FLOW_BUILD)/final/inputs.sha: $(FLOW_BUILD)/drt/hor.odb flow-stamp
+	$(call stamp,$(FINAL_INPUTS))
+
+$(FLOW_BUILD)/gds/inputs.sha: $(FLOW_BUILD)/final/hor.odb flow-stamp
+	$(call stamp,$(GDS_INPUTS))
+
+$(FLOW_BUILD)/views/inputs.sha: $(FLOW_BUILD)/final/hor.odb flow-stamp
+	$(call stamp,$(VIEWS_INPUTS))
+
+# ----------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------
+
+# A failed stage prints the end of its log.
+$(FLOW_BUILD)/cts/hor.odb: $(FLOW_BUILD)/cts/inputs.sha
+	$(OPENROAD) flow/cts.tcl > $(FLOW_BUILD)/cts/cts.log 2>&1 || { tail -40 $(FLOW_BUILD)/cts/cts.log; exit 1; }
+	@cat $(FLOW_BUILD)/cts/summary.txt
+
+$(FLOW_BUILD)/grt/hor.odb: $(FLOW_BUILD)/grt/inputs.sha
+	$(OPENROAD) flow/grt.tcl > $(FLOW_BUILD)/grt/grt.log 2>&1 || { tail -40 $(FLOW_BUILD)/grt/grt.log; exit 1; }
+	@cat $(FLOW_BUILD)/grt/summary.txt
+
+$(FLOW_BUILD)/drt/hor.odb: $(FLOW_BUILD)/drt/inputs.sha
+	$(OPENROAD) flow/drt.tcl > $(FLOW_BUILD)/drt/drt.log 2>&1 || { tail -40 $(FLOW_BUILD)/drt/drt.log; exit 1; }
+	@cat $(FLOW_BUILD)/drt/summary.txt
+
+# The final stage also writes the DEF, the netlist and the SPEF.
+$(FLOW_BUILD)/final/hor.odb: $(FLOW_BUILD)/final/inputs.sha
+	$(OPENROAD) flow/final.tcl > $(FLOW_BUILD)/final/final.log 2>&1 || { tail -40 $(FLOW_BUILD)/final/final.log; exit 1; }
+	@cat $(FLOW_BUILD)/final/summary.txt
+
+$(FLOW_BUILD)/final/hor.def $(FLOW_BUILD)/final/hor.spef: $(FLOW_BUILD)/final/hor.odb
+
+$(FLOW_BUILD)/final/hor.gds: $(FLOW_BUILD)/gds/inputs.sha
+	$(FLOW_ENV) tclsh flow/gds.tcl || { tail -20 $(FLOW_BUILD)/gds/stream.log; exit 1; }
+
+# One session for each corner, the slow one first, which also writes the
+# views that do not depend on the corner.
+$(VIEWS) &: $(FLOW_BUILD)/views/inputs.sha
+	for corner in slow fast; do \
+	    $(FLOW_ENV) HOR_CORNER=$$corner openroad -no_splash -exit flow/views.tcl > $(FLOW_BUILD)/views/views_$$corner.log 2>&1 \
+	        || { tail -40 $(FLOW_BUILD)/views/views_$$corner.log; exit 1; }; \
+	done
+
+# ----------------------------------------------------------------
+# LEF notch test
+# ----------------------------------------------------------------
+
+# The test must pass the hand-off LEF and fail a LEF whose obstructions cover
+# the notch and the hit pins.
+lef-notch-test: $(FLOW_BUILD)/views/hor.lef
+	python3 tests/lef_notch_test.py $<
+	@if python3 tests/lef_notch_test.py tests/cases/lef_notch_blocked.lef > $(FLOW_BUILD)/views/notch_blocked.log; then \
+	    echo "lef_notch_test passed a LEF that blocks the notch"; exit 1; fi
+	@for fault in "FAIL notch" "FAIL pins"; do \
+	    grep -q "$$fault" $(FLOW_BUILD)/views/notch_blocked.log || { echo "lef_notch_test missed: $$fault"; exit 1; }; done
+	@echo "lef_notch_test failed the blocked LEF, as it must"
