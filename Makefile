@@ -55,5 +55,10 @@ xprop-fails: $(BUILD)/xprop/xprop.vvp
 
 ci: lint xprop xprop-fails model-test bench ci-flow
 
+# Every level from a clean checkout to GDS and views, then the sign-off and
+# the project's own checks.
+signoff: gds views xprop xprop-fails model-test check-floorplan check-floorplan-fails lef-notch-test
+	signoff run signoff/hor.toml -j $(THREADS)
+
 clean:
 	rm -rf $(BUILD)/*

@@ -162,6 +162,7 @@ module hor_tb;
   int          release_edges;
   bit          release_watch;
   bit          readies_up;
+  bit          beat_held;
 
   always @(posedge core_clk) begin
     logic [1023:0] data_next;
@@ -176,6 +177,7 @@ module hor_tb;
       end
       release_watch = 1'b0;
       hit_waiting   = 1'b0;
+      beat_held     = 1'b0;
     end else begin
       if (!previous_rst_n) begin
         release_watch = 1'b1;
@@ -184,16 +186,16 @@ module hor_tb;
       end
       if (release_watch) begin
         release_edges++;
-        if (release_edges <= 3 && (rec_ready != '0 || bnd_ready || desc_ready)) begin
-          fail($sformatf("ready high before the third edge after core reset release: rec_ready %04h bnd_ready %0d desc_ready %0d",
-                         rec_ready, bnd_ready, desc_ready));
+        if (release_edges <= (test_mode ? 1 : 3) && (rec_ready != '0 || bnd_ready || desc_ready)) begin
+          fail($sformatf("ready high too early after core reset release (edge %0d): rec_ready %04h bnd_ready %0d desc_ready %0d",
+                         release_edges, rec_ready, bnd_ready, desc_ready));
         end
         if (rec_ready == '1 && bnd_ready && desc_ready) begin
           readies_up    = 1'b1;
           release_watch = 1'b0;
-        end else if (release_edges >= 5) begin
-          fail($sformatf("readies not up 4 cycles after core reset release: rec_ready %04h bnd_ready %0d desc_ready %0d",
-                         rec_ready, bnd_ready, desc_ready));
+        end else if (release_edges >= (test_mode ? 2 : 5)) begin
+          fail($sformatf("readies not up %0d edges after core reset release: rec_ready %04h bnd_ready %0d desc_ready %0d",
+                         release_edges - 1, rec_ready, bnd_ready, desc_ready));
           release_watch = 1'b0;
         end
       end
@@ -207,6 +209,17 @@ module hor_tb;
       hit_waiting_word = hit_data;
 
       model.count_window(hit_ready, hit_valid);
+
+      // A stitch read lets a waiting beat go first at the next edge, so
+      // bnd_ready stays low for one edge at most while a beat is offered.
+      if (bnd_valid && !bnd_ready && readies_up) begin
+        if (beat_held) begin
+          fail("bnd_ready low at two edges in a row with a boundary beat offered");
+        end
+        beat_held = 1'b1;
+      end else begin
+        beat_held = 1'b0;
+      end
 
       // Handshakes
       if (desc_valid && desc_ready) begin
@@ -518,6 +531,7 @@ module hor_tb;
     release_watch    = 1'b0;
     release_edges    = 0;
     readies_up       = 1'b0;
+    beat_held        = 1'b0;
     forced_valids    = 1'b0;
     hit_waiting      = 1'b0;
     hit_waiting_word = '0;
@@ -676,6 +690,7 @@ module hor_tb;
   task automatic test_slots();
     int early;
     int big;
+    int even;
     program_lengths(model.random_lengths(0), model.patterns);
     bus_wait();
     model.knobs_default();
@@ -709,6 +724,30 @@ module hor_tb;
     model.random_links();
     model.plan_random_blocks(120);
     wait_drain(40000, "slot reuse");
+
+    // The slot of an even block is freed while the odd block after it
+    // still waits for its records, and no earlier
+    model.set_links(100, 100, 100, 100, 0);
+    if (model.block_count % 2 == 1) begin
+      model.plan_one_lane_blocks(3, 1, 2);
+    end
+    even = model.plan_slots_odd_held();
+    begin
+      longint start;
+      start = model.cycle;
+      while (!(model.block_done(even) && model.block_parts[even] == 4'hF && model.block_parts[even + 1][3:2] == 2'b11
+               && model.next_desc >= even + SLOTS)) begin
+        step(start, 4000, "odd block held: even block retired");
+      end
+    end
+    wait_core(100);
+    $display("slots: block %0d retired, block %0d held, %0d descriptors accepted", even, even + 1, model.next_desc);
+    if (model.next_desc != even + SLOTS + 1) begin
+      fail($sformatf("slot grant: %0d descriptors accepted with block %0d retired and block %0d held, expected %0d",
+                     model.next_desc, even, even + 1, even + SLOTS + 1));
+    end
+    model.release_records(even + 1, 1);
+    wait_drain(8000, "odd block held");
     check_counters("slots");
   endtask
 
@@ -1024,6 +1063,23 @@ module hor_tb;
       core_reset_at_phase(0.07 + 0.14 * i);
     end
 
+    // In test mode the synchronized reset follows core_rst_n, so the
+    // readies rise at the first edge after the release.
+    model.set_links(100, 100, 100, 100, 0);
+    restart_after_core_reset(20);
+    wait_core(60);
+    #(core_period * 0.2);
+    test_mode = 1'b1;
+    assert_core_reset();
+    #0.005;
+    if (rec_ready != '0 || bnd_ready || desc_ready || hit_valid) begin
+      fail("test mode: readies or hit_valid did not fall at once");
+    end
+    #(reset_ns);
+    core_rst_n = 1'b1;
+    recover_core("test-mode reset");
+    test_mode = 1'b0;
+
     // traffic after the last reset
     model.random_links();
     restart_after_core_reset(150);
@@ -1313,7 +1369,9 @@ module hor_tb;
   // ================================================================
 
   // Rate over a set of blocks whose records were all buffered before the
-  // output opened.
+  // output opened; rate_gaps counts the cycles without a hit.
+  int rate_gaps;
+
   task automatic buffered_rate(int first_block, int last_block, string what);
     longint start;
     longint finish;
@@ -1334,6 +1392,7 @@ module hor_tb;
     hits = model.block_expect_first[last_block] + model.block_expect_count[last_block]
            - model.block_expect_first[first_block];
     $display("%s: %0d hits in %0d cycles", what, hits, finish - start + 1);
+    rate_gaps = int'(finish - start + 1) - hits;
     if (real'(hits) < 0.99 * real'(finish - start + 1)) begin
       fail($sformatf("%s: %0d hits took %0d cycles with the output ready, below one hit per cycle",
                      what, hits, finish - start + 1));
@@ -1381,6 +1440,29 @@ module hor_tb;
     model.plan_four_hit_blocks(40);
     buffered_rate(first_block, first_block + 30, "R3 four-hit blocks");
     wait_drain(4000, "R3");
+
+    // Blocks in a row on lane 15, one record per cycle from that lane
+    model.force_hit_ready(1'b0);
+    first_block = model.block_count;
+    model.plan_one_lane_blocks(15, 12, 8);
+    buffered_rate(first_block, model.block_count - 1, "lane 15 blocks in a row");
+    if (rate_gaps != 0) begin
+      fail($sformatf("lane 15 blocks in a row: %0d cycles without a hit", rate_gaps));
+    end
+    wait_drain(4000, "lane 15 blocks");
+
+    // Even blocks of 5 records on lane 2 between blocks of 3 on other lanes
+    model.force_hit_ready(1'b0);
+    if (model.block_count % 2 == 1) begin
+      model.plan_one_lane_blocks(9, 1, 4);
+    end
+    first_block = model.block_count;
+    model.plan_alternating_blocks(2, 16, 5, 3);
+    buffered_rate(first_block, model.block_count - 1, "lane 2 alternating");
+    if (rate_gaps != 0) begin
+      fail($sformatf("lane 2 alternating: %0d cycles without a hit", rate_gaps));
+    end
+    wait_drain(4000, "lane 2 alternating");
 
     // R2 (a): the straddle hit of N+1 at offset 3 waits for N's records
     model.force_hit_ready(1'b0);

@@ -1561,6 +1561,51 @@ package hor_tb_pkg;
       close_block(n);
     endfunction
 
+    // Blocks of one lane in a row, records only
+    function void plan_one_lane_blocks(int lane, int count, int records);
+      for (int i = 0; i < count; i++) begin
+        int n;
+        n = plan_block(lane, 200, 1'b0, 42'h0);
+        add_random_records(n, records, 0);
+        close_block(n);
+      end
+    endfunction
+
+    // Even blocks on one lane, odd blocks on the others, records only
+    function void plan_alternating_blocks(int lane, int count, int even_records, int odd_records);
+      for (int i = 0; i < count; i++) begin
+        int n;
+        bit odd;
+        odd = block_count % 2 == 1;
+        n = plan_block(odd ? (lane + 1 + i % (LANES - 1)) % LANES : lane, 200, 1'b0, 42'h0);
+        add_random_records(n, odd ? odd_records : even_records, 0);
+        close_block(n);
+      end
+    endfunction
+
+    // A block in an even slot, the next with its records held, then 32 more
+    function int plan_slots_odd_held();
+      int even;
+      even = plan_block(0, 300, 1'b0, 42'h0);
+      add_random_records(even, 3, 0);
+      close_block(even);
+      void'(plan_block(1, 300, 1'b0, 42'h0));
+      add_random_records(even + 1, 3, 0);
+      for (int r = block_record_first[even + 1]; r < record_count; r++) begin
+        record_release[r] = HOLD;
+      end
+      close_block(even + 1);
+      for (int i = 0; i < SLOTS; i++) begin
+        int n;
+        n = plan_block(2 + random_below(LANES - 2), random_range(8, 600), 1'b0, 42'h0);
+        block_suffix[n] = random_vector(100);
+        block_prefix[n] = random_vector(100);
+        add_random_records(n, random_range(1, 6), 0);
+        close_block(n);
+      end
+      return even;
+    endfunction
+
     function bit block_done(int n);
       return block_closed[n] && block_hits_left[n] == 0 && block_records_sent[n] == block_record_count[n];
     endfunction
