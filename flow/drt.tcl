@@ -61,15 +61,6 @@ if {[file exists $out/drc.rpt]} {
     set markers [regexp -all -line {^\s*violation type:} [read $report]]
     close $report
 }
-set wire_length 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set wire_length [expr {$wire_length + [$wire getLength]}]
-    }
-}
 set summary [open $out/summary.txt w]
 puts $summary [format "%-28s %10d" "DRC markers"           $markers]
-puts $summary [format "%-28s %10.0f" "signal wire length (um)" [expr {$wire_length / double([$block getDbUnitsPerMicron])}]]
 close $summary
