@@ -813,10 +813,12 @@ edge in the gap between the two banks. The tree is built of
 to M7, with its trunks estimated on M5. The SRAM clock pins are taken off
 the ``core_clk`` net before the tree is built, because the tool would
 otherwise give them a tree of their own and clock them early. Once the
-register tree exists, each SRAM gets a buffer of the same master as the
-leaf buffer of the nearest flip-flop that is clocked straight from the
-port, fed from that leaf buffer's input, so that it is clocked with the
-registers. ``hclk`` gets a small tree of its own from its pin on the
+register tree exists, each SRAM gets a ``BUFx12`` buffer placed by its
+clock pins, fed from the tree buffer whose arrival best matches, at both
+corners, the registers that read and write that SRAM, so that it is
+clocked with them (within 28 ps in run 05). Port register groups that lie
+more than 20 ps from the mean arrival are then moved: an early group gets
+a buffer in front, and a late group is fed from an earlier branch. ``hclk`` gets a small tree of its own from its pin on the
 south edge. After the trees are built, the port budgets are read again
 against the mean clock arrival at the registers, and the port registers
 on all three edges are kept within the sign-off port-register skew of
