@@ -92,6 +92,15 @@ write_db $out/$design.odb
 # ----------------------------------------------------------------
 
 timing_summary $out/summary.txt "after repair"
+
+# Usage and overflow of the last route, from its congestion table
+set file [open $out/congestion_timing.txt]
+regexp -line {^Total\s+\d+\s+\d+\s+(\S+)%\s+\d+ /\s+\d+ /\s+(\d+)} [read $file] -> usage overflow
+close $file
+set summary [open $out/summary.txt a]
+puts $summary [format "%-28s %10.2f" "global route usage (%)" $usage]
+puts $summary [format "%-28s %10d"   "global route overflow"  $overflow]
+close $summary
 port_register_skew $out/summary.txt "port registers" 30
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -corner slow \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/timing.txt
