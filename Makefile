@@ -48,6 +48,7 @@ xprop-fails: $(BUILD)/xprop/xprop.vvp
 -include flow/flow.mk
 -include flow/backend.mk
 -include flow/checks.mk
+-include flow/scan.mk
 -include model/model.mk
 
 # ------------------------------------------------------------------
@@ -59,7 +60,7 @@ ci: lint xprop xprop-fails model-test bench ci-flow
 # Every level from a clean checkout to GDS and views, then the sign-off and
 # the project's own checks.
 signoff: gds views xprop xprop-fails model-test check-floorplan check-floorplan-fails lef-notch-test \
-         check-vt-mix check-vt-mix-fails
+         check-vt-mix check-vt-mix-fails scan-shift scan-shift-fails
 	signoff run signoff/hor.toml -j $(THREADS)
 
 clean:
