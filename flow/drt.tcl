@@ -36,11 +36,11 @@ check_supplies
 
 set_thread_count 8
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route \
+tee -variable route_log [list detailed_route \
     -output_drc           $out/drc.rpt \
     -output_maze          $out/maze.log \
     -drc_report_iter_step 10 \
-    -verbose 1
+    -verbose 1]
 
 # The kit's technology LEF has no antenna rules, so a violation here means
 # that the rules were changed.
@@ -54,13 +54,21 @@ write_db $out/$design.odb
 # Reports
 # ----------------------------------------------------------------
 
-# The router's report holds one "violation type" line for each marker left.
+# Markers left after the last iteration, from the router's report, which
+# holds one "violation type" line for each, and the router's totals
 set markers 0
 if {[file exists $out/drc.rpt]} {
     set report [open $out/drc.rpt]
     set markers [regexp -all -line {^\s*violation type:} [read $report]]
     close $report
 }
+set wire_length [lindex [regexp -all -nocase -inline {Total wire length = ([0-9.]+) um} $route_log] end]
+set vias        [lindex [regexp -all -nocase -inline {Total number of vias = (\d+)} $route_log] end]
+if {$wire_length eq "" || $vias eq ""} {
+    error "no wire length or via count in the router's log"
+}
 set summary [open $out/summary.txt w]
-puts $summary [format "%-28s %10d" "DRC markers"           $markers]
+puts $summary [format "%-28s %10d" "DRC markers"             $markers]
+puts $summary [format "%-28s %10.0f" "signal wire length (um)" $wire_length]
+puts $summary [format "%-28s %10d" "vias"                    $vias]
 close $summary

@@ -107,4 +107,4 @@ read_parasitics
 report_mode shift
 
 report_cell_usage -verbose -file $out/cells.txt
-report_design_area >> $out/summary.txt
+tee -file $out/summary.txt -append report_design_area
