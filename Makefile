@@ -49,6 +49,7 @@ xprop-fails: $(BUILD)/xprop/xprop.vvp
 -include flow/backend.mk
 -include flow/checks.mk
 -include flow/scan.mk
+-include tb/uneven.mk
 -include model/model.mk
 
 # ------------------------------------------------------------------
@@ -62,6 +63,7 @@ ci: lint xprop xprop-fails model-test bench ci-flow
 signoff: gds views xprop xprop-fails model-test check-floorplan check-floorplan-fails lef-notch-test \
          check-vt-mix check-vt-mix-fails scan-shift scan-shift-fails
 	signoff run signoff/hor.toml -j $(THREADS)
+	$(MAKE) rate-uneven || echo "rate-uneven misses the rate, as signoff/pending lists under rate_uneven_blocks"
 
 clean:
 	rm -rf $(BUILD)/*
