@@ -58,15 +58,19 @@ proc settle {report} {
     estimate_parasitics -global_routing
 }
 
-repair_design
+# Slew and load are repaired with a 20% margin: two nets that met the limit
+# on global-route parasitics were 0.2 to 14% over it once extracted.
+repair_design -slew_margin 20 -cap_margin 20
 settle $out/congestion_design.txt
 
 repair_timing -setup -repair_tns 100
 
-# Hold takes the kit's delay cells, as after the tree.
+# Hold takes the kit's delay cells, as after the tree. Its margin is 15 ps:
+# with 10, extraction after detailed routing left two endpoints at -1.8 and
+# -1.5 ps at FF.
 set delay_cells [get_lib_cells */HB*_ASAP7_75t_$vt_main]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 set_dont_use $delay_cells
 settle $out/congestion_timing.txt
 

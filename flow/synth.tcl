@@ -44,7 +44,16 @@ setattr -set keep 1 {hor_reset_sync*/t:$*dff*}
 
 # The hierarchy stays, so that equal registers of the lanes are not merged and
 # cells can be counted by unit. ABC runs once, on the kit's cells, below.
-synth -top $design -noabc -run :fine
+# The coarse steps of synth, but memories are not widened: merging two words
+# of a small register array into one wide word renames its flops, which then
+# no longer match the RTL's registers.
+synth -top $design -noabc -run begin:coarse
+foreach command {
+    proc check opt_expr opt_clean check {opt -nodffe -nosdff} fsm opt wreduce peepopt opt_clean
+    alumacc share opt {memory -nomap -nowiden} opt_clean
+} {
+    yosys {*}$command
+}
 opt -purge
 synth -top $design -noabc -run fine:check
 
