@@ -50,18 +50,20 @@ xprop-fails: $(BUILD)/xprop/xprop.vvp
 -include flow/checks.mk
 -include flow/scan.mk
 -include tb/uneven.mk
+-include tests/formal/formal.mk
 -include model/model.mk
 
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 
-ci: lint xprop xprop-fails model-test bench ci-flow
+ci: lint xprop xprop-fails model-test hits-carry hits-carry-fails bench ci-flow
 
 # Every level from a clean checkout to GDS and views, then the sign-off and
 # the project's own checks.
 signoff: gds views xprop xprop-fails model-test check-floorplan check-floorplan-fails lef-notch-test \
-         check-vt-mix check-vt-mix-fails scan-shift scan-shift-fails
+         check-vt-mix check-vt-mix-fails scan-shift scan-shift-fails \
+         hits-carry hits-carry-fails
 	signoff run signoff/hor.toml -j $(THREADS)
 	$(MAKE) rate-uneven || echo "rate-uneven misses the rate, as signoff/pending lists under rate_uneven_blocks"
 
