@@ -431,6 +431,7 @@ foreach round {1 2 3 4 5 6} {
 }
 close $balance_report
 
+
 # ----------------------------------------------------------------
 # Port budgets on the built tree
 # ----------------------------------------------------------------
@@ -470,6 +471,116 @@ check_placement -verbose
 global_connect
 check_supplies
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------
+# Single port registers
+# ----------------------------------------------------------------
+
+# Clock buffers below a net, through clock buffers only, with their output
+# arrivals. A register fed from one of them keeps its clock gate.
+proc branch_arrivals {net} {
+    global clock_buffer
+    set arrivals {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || [[$inst getMaster] getName] ne $clock_buffer} continue
+                set output [[$inst findITerm Y] getNet]
+                if {$output eq "NULL"} continue
+                dict set arrivals $inst [pin_arrival "[$inst getName]/Y" core_clk]
+                lappend next $output
+            }
+        }
+        set nets $next
+    }
+    return $arrivals
+}
+
+# The groups move by their mean, and repair moves cells after them, so a
+# register at the edge of its group can still lie late. Such a register gets
+# a buffer of its own beside it, in place of its leaf buffer, fed from the
+# buffer behind the same gate whose arrival brings it nearest the mean at
+# both corners, at 0.5 ps for each um of wire, if that gains at least 5 ps.
+# The wire to that buffer is not foreseen, so two more rounds feed each new
+# buffer again from the arrival that it actually saw.
+set single_report [open $out/port_singles.txt w]
+set single_index 0
+foreach round {1 2 3} {
+    set latencies [register_latencies core_clk means]
+    set moves 0
+    foreach name $ports {
+        if {![dict exists $latencies $name]} continue
+        set offset [dict create]
+        foreach corner $corners {
+            dict set offset $corner [expr {[dict get $latencies $name $corner] - [dict get $means $corner]}]
+        }
+        set worst [tcl::mathfunc::max {*}[dict values $offset]]
+        if {$worst <= $balance_limit} continue
+
+        set inst  [$block findInst $name]
+        set clock [$inst findITerm CLK]
+        set leaf  [clock_driver $clock]
+        if {$leaf eq "" || [[$leaf getMaster] getName] ne $clock_buffer} continue
+        set node $leaf
+        while {1} {
+            set driver [clock_driver [$node findITerm A]]
+            if {$driver eq "" || [[$driver getMaster] getName] ne $clock_buffer} break
+            set node $driver
+        }
+        set own  [string match port_single_buffer_* [$leaf getName]]
+        set feed [pin_arrival "[$leaf getName]/A" core_clk]
+        lassign [$inst getLocation] x y
+
+        set best ""
+        dict for {buffer times} [branch_arrivals [[$node findITerm A] getNet]] {
+            if {$buffer eq $leaf} continue
+            set cost [expr {0.5 * [distance_um $buffer $x $y]}]
+            set miss 0
+            foreach corner $corners {
+                set error [expr {abs([dict get $offset $corner] + [dict get $times $corner] - [dict get $feed $corner])}]
+                set cost  [expr {$cost + $error}]
+                set miss  [expr {max($miss, $error)}]
+            }
+            if {$best eq "" || $cost < $best_cost} {
+                set best $buffer
+                set best_cost $cost
+                set best_miss $miss
+            }
+        }
+        if {$best eq "" || $best_miss > $worst - 5} continue
+        if {$own && [clock_driver [$leaf findITerm A]] eq $best} continue
+
+        if {$own} {
+            set buffer $leaf
+            [$buffer findITerm A] disconnect
+        } else {
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] "port_single_buffer_$single_index"]
+            set output [odb::dbNet_create $block "port_single_clock_$single_index"]
+            incr single_index
+            $output setSigType CLOCK
+            [$buffer findITerm Y] connect $output
+            $clock disconnect
+            $clock connect $output
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+        }
+        [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+        incr moves
+        puts $single_report [format "round %d  %-60s slow %6.1f  fast %6.1f  %s fed from %s, expected within %.1f" \
+            $round $name [dict get $offset slow] [dict get $offset fast] [$buffer getName] [$best getName] $best_miss]
+    }
+    if {!$moves} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+close $single_report
+check_placement -verbose
+global_connect
+check_supplies
+
 check_constraints
 
 write_db $out/$design.odb

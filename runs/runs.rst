@@ -21,6 +21,7 @@ Run   Commit     Stage reached             WNS (ps)  TNS (ps)    Hold (ps)  Over
 05    be4db7e    placement                 +193.2    0           \-         0         \-     \-
 05    21c766b    clock tree                +98.2     0           +6.5       \-        \-     \-
 06    21c766b    global route              +51.5     0           +5.3       0         \-     \-
+07    7680515    final, sign-off           +71.9     0           -1.8       0         0      15,507
 ====  =========  ========================  ========  ==========  =========  ========  =====  ===========
 
 Run 05 is the placement of the frozen RTL, the database from which the
@@ -28,4 +29,5 @@ clock tree and routing continue. Its global-route estimate gave +143.5 ps,
 22.7% usage and no overflow, with 49,327 cells at 55.6% of the L-shaped
 core. Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``03_placement_closure.rst``, ``04_function_signoff.rst``,
-``05_clock_tree.rst`` and ``06_global_route.rst``.
+``05_clock_tree.rst``, ``06_global_route.rst`` and
+``07_first_routed_signoff.rst``.
