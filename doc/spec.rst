@@ -818,8 +818,12 @@ clock pins, fed from the tree buffer whose arrival best matches, at both
 corners, the registers that read and write that SRAM, so that it is
 clocked with them (within 28 ps in run 05). Port register groups that lie
 more than 20 ps from the mean arrival are then moved: an early group gets
-a buffer in front, and a late group is fed from an earlier branch. ``hclk`` gets a small tree of its own from its pin on the
-south edge. After the trees are built, the port budgets are read again
+a buffer in front, and a late group is fed from an earlier branch. The
+groups move by their mean, and repair moves cells afterwards, so a single
+port register that is still more than 20 ps late after repair gets a
+``BUFx12`` of its own beside it, fed from the buffer behind the same clock
+gate whose arrival brings it nearest the mean. ``hclk`` gets a small tree
+of its own from its pin on the south edge. After the trees are built, the port budgets are read again
 against the mean clock arrival at the registers, and the port registers
 on all three edges are kept within the sign-off port-register skew of
 that mean.
@@ -829,22 +833,25 @@ that mean.
 
 The first synthesis at ``PATTERNS`` = 64 gave 45,618 cells (Yosys,
 mapped to the kit's cells with the hierarchy kept). The frozen RTL
-(section 12) gives 46,255 cells in ``make synth``, with 5,882 um2 of cell
-area and 7,675 um2 of macro area as the floorplan counts them. The cells
+(section 12) gives 46,059 cells in ``make synth``, with 7,675 um2 of macro
+area. Synthesis keeps each small register array at the width of its RTL
+word, so that every flip-flop carries the name of its RTL register bit;
+merging two words into one wider word, which Yosys does by default,
+renamed the straddle FIFO's flip-flops and cost 196 cells. The cells
 are listed by unit in the following table, beside the first estimate.
 
 =====================  =========  ==============  ===============  ==========
 Unit                   Instances  First estimate  First synthesis  Frozen RTL
 =====================  =========  ==============  ===============  ==========
-``hor_lane``           16         17,600          16,378           16,440
-``hor_stitch``         1          9,000           10,887           10,752
+``hor_lane``           16         17,600          16,378           16,354
+``hor_stitch``         1          9,000           10,887           10,642
 ``hor_merge``          1          4,500           5,327            5,926
 ``hor_index``          1          1,500           4,752            4,797
 ``hor_boundary``       1          700             4,528            4,533
 ``hor_ctrl``           1          3,000           3,454            3,507
 ``hor`` own cells      1                          287              290
 ``hor_reset_sync``     2                          5                10
-Total                                             45,618           46,255
+Total                                             45,618           46,059
 =====================  =========  ==============  ===============  ==========
 
 The first synthesis had a single reset synchronizer. The block index and

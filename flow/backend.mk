@@ -15,7 +15,7 @@ VIEWS_INPUTS  = $(FLOW_BUILD)/final/hor.odb $(FLOW_BUILD)/final/hor.spef flow/vi
 
 VIEWS = $(addprefix $(FLOW_BUILD)/views/,hor.lef hor.v hor.spef hor.sdc hor_slow.lib hor_fast.lib)
 
-.PHONY: cts grt drt final gds views lef-notch-test
+.PHONY: cts grt drt final gds views lef-notch-test final-picture
 
 cts:   $(FLOW_BUILD)/cts/hor.odb
 grt:   $(FLOW_BUILD)/grt/hor.odb
@@ -80,6 +80,11 @@ $(VIEWS) &: $(FLOW_BUILD)/views/inputs.sha
 	    $(FLOW_ENV) HOR_CORNER=$$corner openroad -no_splash -exit flow/views.tcl > $(FLOW_BUILD)/views/views_$$corner.log 2>&1 \
 	        || { tail -40 $(FLOW_BUILD)/views/views_$$corner.log; exit 1; }; \
 	done
+
+final-picture: $(FLOW_BUILD)/final/hor.png
+
+$(FLOW_BUILD)/final/hor.png: $(FLOW_BUILD)/final/hor.odb flow/picture_final.tcl
+	$(FLOW_ENV) xvfb-run -a openroad -no_splash -gui -exit flow/picture_final.tcl > $(FLOW_BUILD)/final/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/final/picture.log; exit 1; }
 
 # ----------------------------------------------------------------
 # LEF notch test
