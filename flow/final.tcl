@@ -4,13 +4,15 @@
 
 source flow/settings.tcl
 source flow/reports.tcl
+source flow/rvt.tcl
 load_kit
+read_rvt_libraries
 
 set out $build/final
 file mkdir $out
 file delete $out/summary.txt
 
-read_db $build/drt/$design.odb
+read_db $build/swap/$design.odb
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------

@@ -7,6 +7,7 @@
 # hides hold misses at the parent, so each session loads one corner only.
 
 source flow/settings.tcl
+source flow/rvt.tcl
 
 set corner $::env(HOR_CORNER)
 set out    $build/views
@@ -20,6 +21,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach lib [corner_libraries $corner] {
     read_liberty $lib
 }
+read_rvt_libraries $corner
 read_db $build/final/$design.odb
 read_spef $build/final/$design.spef
 
