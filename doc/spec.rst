@@ -510,7 +510,9 @@ with hold also checked at the FF corner. Cells and nets are derated by
 5% early and late, and the SRAM masters by 10%, since they have a typical
 view only. ``core_rst_n`` is asynchronous and gets the same bound as the
 crossings. LVT is the main cell flavour and SLVT serves repair only, at
-most 28% of cells. The port budgets, drivers and loads are given in the
+most 28% of cells. RVT serves the clock gates and the last hold fixes on
+the routed layout, where a cell on a path that misses hold takes its RVT
+twin, whose layout is the same above the implant, so that no wire moves. The port budgets, drivers and loads are given in the
 Rombowline-HOR integration notes, section 5, and the IR-drop limit in
 section 8.
 

@@ -7,7 +7,7 @@ hor,core_area_um2,30611
 hor,die_area_um2,31371.5
 hor,excepted_endpoints,2236
 hor,exceptions,11
-hor,hold_slack_ns,-0.002786
+hor,hold_slack_ns,0.005039
 hor,max_delays_ns,1.176
 hor,period_ns,1.176
 hor,power_mw,130.307
