@@ -62,6 +62,84 @@ estimate_parasitics -placement
 report_cts -out_file $out/cts.txt
 
 # ----------------------------------------------------------------
+# Clock slew at the sinks
+# ----------------------------------------------------------------
+
+# Sign-off allows 60 ps of clock slew at TT, and the slow corner reads about
+# 6% above TT. Each net whose sinks see more than the slow-corner target
+# is split: the half of its sinks farther from its driver gets a buffer of
+# its own at their centre, fed beside the driver. The later steps balance
+# the arrivals again.
+proc sink_slews {} {
+    set slews {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew eq "INF"} continue
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {![dict exists $slews $net] || $slew > [dict get $slews $net]} {
+            dict set slews $net $slew
+        }
+    }
+    return $slews
+}
+
+set slew_report [open $out/clock_slew.txt w]
+set split_index 0
+foreach round {1 2} {
+    set splits 0
+    dict for {net slew} [sink_slews] {
+        if {$slew <= $clock_slew_target} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $clock_buffer} continue
+        set driver [$driver getInst]
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend sinks $iterm }
+        }
+        if {[llength $sinks] < 2} continue
+
+        lassign [$driver getLocation] x0 y0
+        set distances {}
+        foreach iterm $sinks {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend distances [list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm]
+        }
+        set sinks [lmap pair [lsort -integer -decreasing -index 0 $distances] { lindex $pair 1 }]
+        set far [lrange $sinks 0 [expr {[llength $sinks] / 2 - 1}]]
+        set xs 0
+        set ys 0
+        foreach iterm $far {
+            lassign [[$iterm getInst] getLocation] x y
+            incr xs $x
+            incr ys $y
+        }
+
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] "sink_slew_buffer_$split_index"]
+        set output [odb::dbNet_create $block "sink_slew_clock_$split_index"]
+        incr split_index
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        [$buffer findITerm Y] connect $output
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        $buffer setLocation [expr {$xs / [llength $far]}] [expr {$ys / [llength $far]}]
+        $buffer setPlacementStatus PLACED
+        puts $slew_report [format "round %d  %-50s %6.1f ps  %3d sinks  %3d moved to %s" $round [$net getName] $slew \
+            [llength $sinks] [llength $far] [$buffer getName]]
+        incr splits
+    }
+    if {!$splits} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+set worst 0
+dict for {net slew} [sink_slews] { set worst [expr {max($worst, $slew)}] }
+puts $slew_report [format "worst sink slew %.1f ps against %.1f ps" $worst $clock_slew_target]
+close $slew_report
+
+# ----------------------------------------------------------------
 # Register tree against the clock gates
 # ----------------------------------------------------------------
 
@@ -165,7 +243,8 @@ proc distance_um {inst x y} {
 
 # Each SRAM is clocked by a buffer 2 um outside its clock pins, fed from the
 # input of the tree buffer whose output arrival is nearest the mean arrival at
-# the registers that write and read the SRAM, at both corners. A far tap costs
+# the registers that write and read the SRAM, less the designed early arrival
+# of the settings, at both corners. A far tap costs
 # 0.5 ps for each um of wire added to the tree. Two more passes correct each
 # choice that missed by more than 10 ps by the error seen, and each SRAM keeps
 # the best tap found. The buffers are legalized at once, since a buffer moved
@@ -177,7 +256,7 @@ dict for {sram pins} $sram_pins {
     set talkers [sram_registers $sram $pins $latencies]
     foreach corner $corners {
         set values [lmap name $talkers { dict get $latencies $name $corner }]
-        dict set targets $sram $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        dict set targets $sram $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values] - [dict get $sram_clock_early $corner]}]
     }
 }
 

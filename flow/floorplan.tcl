@@ -26,6 +26,8 @@ set dbu   [$block getDbUnitsPerMicron]
 #     (S - 2 m)^2 - 0.14 S^2 = A / u
 #     S = (4 m + sqrt(16 m^2 - 3.44 (4 m^2 - A / u))) / 1.72
 # S is rounded up to 1.08 um (20 sites, 4 rows) and the notch corner to 0.54 um.
+# The outline was fixed at RTL freeze to the side that this gave then, so the
+# side is now only checked against it and utilization takes up any change.
 set margin $core_margin
 
 set cell_area  0.0
@@ -42,7 +44,10 @@ foreach inst [$block getInsts] {
 set core_needed [expr {($cell_area + $macro_area) / $utilization}]
 set keep        [expr {1.0 - $notch_width * $notch_depth}]
 set side_exact  [expr {(4 * $margin + sqrt(16 * $margin**2 - 4 * $keep * (4 * $margin**2 - $core_needed))) / (2 * $keep)}]
-set side        [expr {1.08 * ceil($side_exact / 1.08)}]
+set side        $die_side
+if {1.08 * ceil($side_exact / 1.08) > $side + 1.08} {
+    error [format "the cells need a side of %.2f um against the fixed %.2f um" $side_exact $side]
+}
 set notch_x     [expr {0.54 * round((1 - $notch_width) * $side / 0.54)}]
 set notch_y     [expr {0.54 * round((1 - $notch_depth) * $side / 0.54)}]
 

@@ -101,10 +101,24 @@ set tap_distance    25
 # at the northeast corner as fractions of the side of the bounding square. The
 # placed design must stay below utilization_max to route.
 set utilization     0.52
+set die_side        177.12
 set notch_width     0.40
 set notch_depth     0.35
 set core_margin     1.08
 set utilization_max 0.70
+
+# ----------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------
+
+# Sink slew target at the slow corner, 10% inside sign-off's 60 ps at TT
+# (the slow corner reads 6% above TT). The SRAM clocks arrive early at the
+# fast corner by their 50 ps input hold and the 8 ps uncertainty, less 13 ps
+# that any register gives from clock to output, and by the same share of the
+# insertion delay at the slow corner. Paths out of the SRAMs had 83 ps of hold
+# slack at the fast corner and paths into them 244 ps of setup slack.
+set clock_slew_target 57.0
+set sram_clock_early  [dict create slow 78.0 fast 45.0]
 
 # ----------------------------------------------------------------
 # Layers
