@@ -49,6 +49,7 @@ xprop-fails: $(BUILD)/xprop/xprop.vvp
 -include flow/backend.mk
 -include flow/checks.mk
 -include flow/scan.mk
+-include scripts/eco_checks.mk
 -include tb/uneven.mk
 -include tests/formal/formal.mk
 -include model/model.mk

@@ -84,3 +84,40 @@ S4     A reset of one domain clears bridge     serious   Bridge address, control
        data that the other domain still                  not reset and are held through the handshake
        samples                                           (spec 6.1)
 =====  ======================================  ========  ==============================================  ========================
+
+3 Review of the rate change
+===========================
+
+The change of the merge front, the lanes, the stitch unit and the
+boundary unit for one hit per cycle on uneven blocks (specification,
+section 12) was reviewed in the same way against the requirements and
+both specifications, with directed runs at its limits: resets during
+grants, early grants, held first columns and queued boundary beats, slot
+wrap, files starting at 1-hit blocks, empty blocks, ``hit_ready``
+toggling every cycle, and long runs of boundary beats of one half. The
+findings are listed in the following table.
+
+=====  ======================================  ========  ==============================================  ========================
+ID     Failing case                            Severity  Fix                                             Covered by
+=====  ======================================  ========  ==============================================  ========================
+U1     The workload idles 14 window cycles     serious   The exact idle count is promised only for       bound
+       with no empty block, 6 at the first               series taken ahead, and the waits at the first
+       hit and 8 for P(0), against "idle                 hit and for boundary parts are named
+       never otherwise"                                  (interface 3.5)
+U2     Two windows for the rate, every 3       lesser    One window, every 2 blocks at least 8 cycles,   bound, uneven
+       blocks at least 12 cycles and every 2             with the base-read loop stated against it
+       blocks at least 8, so 7,1 and 10,1,1              (spec 3.3, interface 3.5)
+       fall on opposite sides
+B1     Part 1 of 28 blocks sent back to back   lesser    Wait bound stated, one cycle more than the run  starve
+       holds the high vector read for 29                 of beats of its half and at most 65 cycles,
+       cycles, where the text allowed one                and long or repeated runs added to malformed
+                                                         input (spec 4.2, interface 5)
+B2     A read that passes with both queue      lesser    The testbench fails on any fall of              every run
+       entries held loses a beat, seen only              ``bnd_ready`` after it rose with the core out
+       by the watchdog 20,000 cycles later               of reset (interface 2.1)
+=====  ======================================  ========  ==============================================  ========================
+
+No fault of function was found in the change. The queue state of B2
+(both entries held) is inside the design, so the testbench, which
+works at the ports, sees it only as the fall of ``bnd_ready`` that
+follows it or as a lost beat.

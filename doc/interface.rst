@@ -76,7 +76,9 @@ which valid and ready are both high. The sender must hold valid and the
 beat stable until that edge. The block may raise and lower a ready at any
 time, and it does not wait for valid before raising a ready. Once
 ``hit_valid`` is high, the block holds it and ``hit_data`` stable until
-the transfer, except when the core reset asserts.
+the transfer, except when the core reset asserts. ``bnd_ready`` rises at
+the first ``core_clk`` edge after the core leaves reset and stays high
+until the next core reset.
 
 2.2 Record
 ----------
@@ -243,14 +245,48 @@ descriptor is otherwise taken in every cycle.
 
 The output sustains one hit per cycle across block boundaries over the
 cycles in which ``hit_ready`` is high and the next hit due is available
-inside the block, for blocks that average at least 4 output hits. A hit
-is available once its record has been taken on the record link, and a
-straddle hit once the first record of its block has been taken. This
-holds also where the boundary of every block has straddle hits or a lone
-done marker to walk and all records and boundary parts are already
-taken. The boundary link carries at most one block per 4 cycles, which
-sets the limit of 4 hits. A block with no hits costs one decision
-cycle.
+inside the block, for blocks that average at least 4 output hits over
+every 2 consecutive blocks. A hit is available once its record has been
+taken on the record link, and a straddle hit once the first record of
+its block has been taken. The average is counted in decision cycles. A
+block with h output hits needs max(1, h) of them, so a block with no
+hits counts as one, and every 2 consecutive blocks must need at least 8
+together. For a series whose records and boundary parts have been taken
+ahead, the hit link is then idle exactly once for each block with no
+hits, and never otherwise. Taken as they arrive, the first hit of a
+series still waits out the record latency below, and a block still
+waits for its boundary parts, which the sender may send only after the
+records of the block before (section 4). Blocks alternating 7 and 1 or
+6 and 2 hits, and single blocks of 1 hit between longer blocks, are
+inside the window. This holds also where the boundary of every block
+has straddle hits or a lone done marker to walk.
+
+Where the records and boundary parts are taken as they arrive, at the
+full rate of the links, the hit link idles only for the reasons above,
+and a few cycles more at an average of exactly 4 hits. The testbench's
+series of blocks alternating 7 and 1 or 6 and 2 hits then run at 0.995
+hits per cycle or more.
+
+Just outside the window the base offsets are the limit. They are read
+one per 3 cycles, and the base of block n+4 only once block n retires,
+so a run of two blocks of 1 hit still costs nothing and a run of three
+costs idle cycles. The following table gives the idle cycles of a few
+mixes. Each was run as one series of blocks, with all of their records and boundary parts taken before
+``hit_ready`` rose, with one record per hit and no block without hits.
+
+=================  ======  ====  ======  ===========
+Blocks, repeated   Blocks  Hits  Cycles  Idle cycles
+=================  ======  ====  ======  ===========
+7, 1               16      64    64      0
+10, 1, 1           24      96    96      0
+13, 1, 1, 1        16      64    67      3
+13, 1, 1, 1        24      96    101     5
+9, 1, 1, 1         16      48    58      10
+=================  ======  ====  ======  ===========
+
+In the series 13, 1, 1, 1 each group after the first loses one cycle,
+before its block of 13 hits. The first group uses bases read while the
+output was held.
 
 With its block retiring, nothing ahead of it and the output ready, a
 record is handed out on the hit link within 8 rising ``core_clk`` edges
@@ -332,6 +368,10 @@ a second beat of one part        use the slot are undefined. Where the early
                                  previous block is freed, the boundary of the
                                  new block waits for a part that does not
                                  come, and the output stalls.
+A long run of beats, or of       A vector read waits while two beats for
+repeated beats, of one half      its SRAM are queued (block specification,
+(parts 0 and 2, or 1 and 3)      section 4.2), so the boundaries stall as
+                                 long as the run lasts.
 A boundary part never sent       The stitch of a boundary that needs the
                                  part waits for it, so the output stalls at
                                  that boundary. The slot is never freed, so
@@ -610,17 +650,15 @@ A transfer on a record, boundary,    The order is free, so the transfer at that
 descriptor or hit link and a         edge may or may not be made.
 ``core_rst_n`` fall exactly at one
 rising ``core_clk`` edge
-Two beats of one part                Both are written to the same memory word. Where
-                                     both wait in the queue together their order is
-                                     free, so the word keeps either. The straddle
-                                     hits that use it are undefined.
-A P beat and an S beat waiting       Written in the same cycle, one to each vector
-together                             memory.
-Boundary beat and a stitch read      The read waits at most one cycle for a beat
-of the same vector memory            already waiting for that memory, and then goes
-                                     first. Beats wait behind it in the 2-entry
-                                     queue, and ``bnd_ready`` falls while the queue
-                                     may fill.
+Two beats of one part                Both are written to the same memory word, the
+                                     older first, so the word keeps the later beat.
+                                     The straddle hits that use it are undefined.
+Beats of the two halves of a vector  Written in the same cycle, one to each vector
+waiting together                     memory.
+Boundary beat and a stitch read      The read goes first unless both queue entries
+of the same vector memory            would then wait. Beats then wait in the 2-entry
+                                     queue, of which at most one is held, so
+                                     ``bnd_ready`` never falls.
 Part written and its slot freed      This needs a beat that breaks the rules of
 in the same cycle                    section 4. The write wins, so the part counts
                                      as present for the block that next uses the

@@ -40,9 +40,9 @@ Unit                Count  Function
 ``hor_lane``        16     record port register, 128-entry record FIFO in a
                            two-port SRAM, empty-buffer bypass, 3-entry prefetch,
                            delivery by slot and channel against credits
-``hor_boundary``    1      boundary port register as a 2-entry write queue, the P
-                           and S vector SRAMs, read arbitration, part presence
-                           flags
+``hor_boundary``    1      boundary port register as a 2-entry write queue, two
+                           vector SRAMs that each hold one half of P and of S,
+                           read arbitration, part presence flags
 ``hor_index``       1      descriptor port register, running base, base SRAM,
                            slot table, slot release and ``desc_ready``
 ``hor_stitch``      1      boundary reads and load, straddle matrix, two result
@@ -137,20 +137,20 @@ Boundary n, from block n-1 to block n, is read once block n is in the
 slot table and the two halves of P(n-1) and of S(n) are present, as
 section 5, rule 1 allows. It is loaded once both vectors are
 captured and a result register is free. When the last of those four
-beats is a P beat, both vector SRAMs are free and no other boundary is
-being read or waiting for its load, the boundary reaches the straddle
-FIFO as the following table gives, counted from the transfer of that
-beat.
+beats is a P beat, no other beat follows it for 2 cycles, and no other
+boundary is being read or waiting for its load, the boundary reaches the
+straddle FIFO as the following table gives, counted from the transfer of
+that beat.
 
 ====  ====================================================================
 Edge  Step
 ====  ====================================================================
 0     beat taken into a write-queue entry
 1     beat written to its SRAM, part flag set
-2     reads of both halves of P and S requested
-3     first half of P and of S read
-4     first halves captured in the vector registers, second halves read
-5     second halves captured
+2     reads of the P halves requested
+3     both halves of P read
+4     P captured in the vector registers, both halves of S read
+5     S captured
 6     straddle matrix formed into a result register (the load)
 7     first non-empty column selected into the column register
 8     column enters emission, frontier updated
@@ -158,9 +158,9 @@ Edge  Step
 ====  ====================================================================
 
 The merge can take the entry at edge 10. Where the parts of the next
-boundary are already present, its reads start in the cycle of the
-second-half reads, so its first halves are read at edge 5 and captured at
-edge 6, the load edge of the boundary before, and it is loaded at edge 8.
+boundary are already present, its reads start in the cycle of the S
+reads, so its P halves are read at edge 5 and captured at edge 6, the
+load edge of the boundary before, and it is loaded at edge 8.
 Loads from parts already written therefore follow each other about every
 2 cycles. A boundary is walked in max(1, s) cycles for s straddle hits.
 
@@ -171,14 +171,39 @@ The decision takes one record or straddle hit per cycle. A block
 retires, and the channels swap, in the cycle in which its last record or
 its last straddle hit is taken, whichever is later, once its done marker
 is in the straddle FIFO (section 5, rule 3). A block boundary therefore
-costs no extra cycle. Each lane prefetches three records, so two
-consecutive blocks on one lane need no bubble. The merge reads the base
-of the current block and of the three after it ahead of time, so a swap
-never waits for the base SRAM. The stitch spends 4 cycles on each vector
-SRAM per block (2 writes and 2 reads), loads a boundary about every 2
-cycles from parts already written and walks it in max(1, s) cycles. The
-boundary link brings one block per 4 cycles at most. The resulting rate
-is given in the Rombowline-HOR interface specification, section 3.5.
+costs no extra cycle, and a block with no hits costs one. A block n
+needs max(1, h) decision cycles for h output hits. Each lane prefetches
+three records, so two consecutive blocks on one lane need no bubble.
+
+Three loops start at one block and must finish before a later block is
+decided. They are listed in the following table, with the edges from the
+event that starts each loop to the first cycle in which the decision can
+use its result, and the decision cycles that the blocks in between give
+at least.
+
+==================  ===========================================  =====  ==========================
+Loop                Starts at                                    Edges  Cycles given
+==================  ===========================================  =====  ==========================
+channel refill      end record of block n enters channel c,      3      1 for that end record,
+                    first record of n+2 at the staging head             1 or more for n+1
+walk release        done marker of n-2 popped, first entry of    2      1 or more for n-1
+                    boundary n at the straddle FIFO head
+base read           block n retires, base of n+4 loaded          5      cycles of n+1 to n+3
+==================  ===========================================  =====  ==========================
+
+The channel refill and the walk release therefore never hold the
+decision while the blocks' records and boundary parts are in. The base
+read is one read per 3 cycles into four entries (section 4.5), so the
+bases keep up while every 2 consecutive blocks need at least 8 decision
+cycles together, and also through a run of two 1-cycle blocks, but not
+through a run of three. The stitch spends 4 cycles on each vector SRAM
+per block (2 writes and 2 reads). Each SRAM holds one half of P and of S,
+so the two beats of a vector go to different SRAMs, and the boundary
+link carries one block per 4 cycles with ``bnd_ready`` high throughout.
+The stitch loads a boundary about every 2 cycles from parts already
+written and walks it in max(1, s) cycles. The resulting rate, and the
+idle cycles just outside its window, are given in the Rombowline-HOR
+interface specification, section 3.5.
 
 4 Units
 =======
@@ -199,8 +224,11 @@ Delivery is controlled per channel by an open flag, a slot tag and a
 3-bit credit count. A grant from the merge opens the channel for one slot
 with the credits that it carries, and single credits of the same slot add
 to the count. The head of the prefetch buffer is delivered on a channel
-when its slot matches that channel's open tag and a credit is left. The
-block's end record (last or empty) closes the channel. The delivery
+when its slot matches that channel's open tag and a credit is left. A
+grant counts already in the cycle in which it arrives: its slot and
+amount stand in for the tag and count, so the head can be delivered in
+that cycle. The block's end record (last or empty) closes the channel,
+also in the cycle of a grant. The delivery
 register holds 24 bits (empty, end, pattern and offset) and a valid bit
 for each channel.
 
@@ -208,16 +236,28 @@ for each channel.
 -----------------
 
 The two entries of the write queue are the boundary port register, each
-loaded straight from the pins under its own enable. The ready flip-flop
-does not see ``bnd_valid``. It assumes that a beat is taken whenever it
-is high, and it is high while at most one entry will be full, counting
-such a beat. Each SRAM is written from whichever entry targets it, so a
-P beat and an S beat can be written in the same cycle. Reads from the
-stitch unit have priority, but a read first yields one cycle to a queued
-write to the same SRAM, so that the stitch tends to read while the
-incoming beats go to the other SRAM. A part flag rises at the edge that
-writes its word, and it clears one edge after the slot is freed. A write
-wins over a release in the same cycle.
+loaded straight from the pins under its own enable. The entry that the
+next beat would take loads the pins in every cycle, so that
+``bnd_valid`` sets only its valid flag and does not reach the enables of
+its 263 flip-flops. One SRAM holds parts
+0 and 2 (the low halves of P and S) and the other parts 1 and 3, each at
+word {slot, vector}, so the two halves of a vector go to different SRAMs
+and can be written in the same cycle. A read from the stitch unit goes
+before a queued write to its SRAM unless both entries would then be
+held, and where one beat waits for each SRAM only the read of the low
+SRAM goes first. At most one entry is therefore held in any cycle, and a
+beat always finds the other entry free. The ready flip-flop does not see
+``bnd_valid``. It rises at the first edge after the core leaves reset and
+stays high until the next core reset. Two beats for one SRAM are written
+oldest first.
+
+A read waits while two beats for its SRAM are queued, so it waits one
+cycle longer than a run of back-to-back beats of its half. A sender that
+keeps the rules of the interface specification, section 4, has the
+parts of at most 32 blocks to send, which bounds the wait at 65 cycles.
+A part flag rises at the edge that writes its word, and it clears one
+edge after the slot is freed. A write wins over a release in the same
+cycle.
 
 4.3 Block index
 ---------------
@@ -250,9 +290,9 @@ The stitch unit loads boundary n, which joins P(n-1) to S(n), once
 file, the boundary is suppressed. It takes a result register with an
 empty column mask, reads no vector and uses no length, and it walks as a
 lone done marker. Otherwise the unit waits for parts 0 and 1 of block
-n-1 and parts 2 and 3 of block n, reads the two halves of P and of S
-(each SRAM on its own), and captures each half in a gated vector register
-in the cycle after its read. In the cycle after the last capture, and
+n-1 and parts 2 and 3 of block n, reads from each SRAM its half of
+P(n-1) and then its half of S(n), and captures each half in a gated
+vector register in the cycle after its read. In the cycle after the last capture, and
 when a result register is free, it forms the 8 x ``PATTERNS`` straddle
 matrix into that register. That edge is the load of the boundary, and the
 only edge at which the length table is sampled. P(n-1) and S(n) are
@@ -275,6 +315,10 @@ of the non-empty columns is formed with the matrix.
 The walk has two stages. The column fetch takes the lowest column left in
 the result register's mask and selects its ``PATTERNS`` bits through a
 16:1 select (8 columns of 2 result registers) into the column register.
+The first column of a boundary is fetched, and enters emission, as soon
+as the walk reaches it, but it is held in emission until section 5, rule
+1 allows its first push. It then pushes at the edge after the pop that
+allows it.
 The emission stage pushes one set bit per cycle into the straddle FIFO,
 lowest pattern first, found by a log-depth prefix OR. A log-depth tree
 that flags two or more set bits marks the column's end. The last hit of a
@@ -295,22 +339,31 @@ Channel c serves the blocks whose sequence number has parity c. Each
 channel keeps the sequence number of the block that it fills. Once that
 block is in the slot table, the channel looks up the block's lane and
 grants that lane its free staging entries. At the grant it loads a
-one-hot lane select of 16 bits, and the lane number of its credit
-messages, into registers of its own. The select takes the chosen lane's
+one-hot lane select of 16 bits into a register of its own, and its
+credit messages carry a valid and a grant bit for each lane. Both the lane of the block it fills
+and the lane of the block two ahead are looked up in the slot table, so
+that the channel can grant either. The select takes the chosen lane's
 delivery register into the staging FIFO as an AND-OR over the 16
 delivery registers, so no 4-bit lane number fans out across it. The
 staging FIFO is a head register and 4 entries behind it. A record is
 written to the entries whenever the head is occupied, so the pop reaches
 only the head and the pointers. When an end record enters, the channel
-moves on to the block two ahead. The credit loop (pop, credit message,
-lane count, lane delivery register, staging FIFO) takes 4 edges, one
-less than the FIFO's 5 entries.
+moves on to the block two ahead, and where that block's descriptor has
+been taken it grants the block's lane in the same cycle, with the
+entries free after this cycle's pop, less the one that the end record
+takes. The lane delivers in the cycle in which the grant arrives
+(section 4.1), so the first record of that block is at the staging head
+3 edges after the end record entered. The credit loop (pop, credit
+message, lane count, lane delivery register, staging FIFO) takes 4
+edges, one less than the FIFO's 5 entries.
 
 The decision serves the current block, whose sequence number is held in a
 counter, through that block's channel head, the straddle FIFO head and
 the walk frontier, following the rules of section 5. It stalls while the
-output skid register is full or the base of the current block has not
-yet arrived. The merge reads the bases of the current block and the
+output skid register is full and the add and decision registers both
+hold a hit, or while the base of the current block has not yet arrived.
+The add and decision registers load whenever the stage ahead of them is
+empty, so no bubble is held while ``hit_ready`` is low. The merge reads the bases of the current block and the
 three after it from the base SRAM into four entries, one read at a time
 through a 3-cycle pipeline, and precomputes the upper half plus one of
 each base. The decision register copies the base, that upper half and
@@ -340,12 +393,16 @@ message model and the merge-front model in ``model/``, except the vector
 reads of rule 1 and the look-ahead at the done marker of rules 2 and 3,
 which the models leave out and the testbench covers (section 11.3).
 
-1. The stitch unit walks at most one boundary ahead of the merge front.
-   It counts the boundaries whose walk has started and whose done marker
-   the merge has not yet popped, and starts a new walk only while that
-   count is at most 1. The walk of the boundary into block n therefore
-   starts only once block n-2 has retired, and the straddle FIFO holds
-   entries of the retiring block and the next one only. Each straddle
+1. The stitch unit pushes at most one boundary ahead of the merge front.
+   It counts the boundaries that have pushed into the straddle FIFO and
+   whose done marker the merge has not yet popped, and lets a boundary
+   make its first push only while that count is at most 1. The first
+   column of the next boundary is fetched and enters emission before
+   that, and the frontier moves to it (rule 2), but it is held there.
+   The boundary into block n therefore pushes only once block n-2 has
+   retired, at the edge after the pop of its done marker, and the
+   straddle FIFO holds entries of the retiring block and the next one
+   only. Each straddle
    entry carries its block slot, and with the last hit of a boundary the
    walk pushes a done marker of that slot, also for a boundary with no
    straddle hits or a suppressed one.
@@ -363,7 +420,10 @@ which the models leave out and the testbench covers (section 11.3).
    the boundaries behind it.
 2. The stitch publishes its walk frontier (slot and offset). Every
    straddle hit of that slot below that offset is already in the straddle
-   FIFO, and an offset of 8 stands for all of them. The decision takes a
+   FIFO, and an offset of 8 stands for all of them. The frontier moves to
+   a boundary as its first column enters emission, held or not. The
+   done marker of the boundary before has been pushed by then, so a
+   frontier ahead of the current block never holds that block back. The decision takes a
    straddle hit of the current block only when the channel head of that
    block is present or its end record has been taken. It takes a record
    at offset o only when the straddle head is a hit of the current block
@@ -387,7 +447,9 @@ which the models leave out and the testbench covers (section 11.3).
    straddle hit is taken, whichever is later.
 4. When a channel is pointed at a block whose descriptor has been taken,
    it sends that block's lane a grant with the slot and the number of
-   staging entries free after this cycle's pop. Each later pop sends one
+   staging entries free after this cycle's pop. Where the channel is
+   pointed there by an end record entering, the grant goes in that cycle
+   and the end record's entry is not free. Each later pop sends one
    credit, tagged with the slot, to that lane. The end record closes the
    lane's grant, so credits that arrive later or carry another slot are
    ignored. Pops between the end record's arrival and the next grant send
@@ -471,10 +533,13 @@ the Rombowline-HOR interface specification, section 8.
 The two modes are ``func`` and ``shift``. In ``shift``, ``test_mode``
 and ``scan_en`` are 1, every clock gate is open and both clock ports run
 at 100 MHz. ``test_mode`` bypasses both reset synchronizers, so that the
-core reset and the port gates follow ``core_rst_n``. The flow leaves
-``scan_en`` and ``test_mode`` free, so that shift paths get hold repair,
-and the sign-off modes set them by case analysis. Hold is timed in both
-modes at the FF corner.
+core reset and the port gates follow ``core_rst_n``. When ``test_mode``
+falls, both return to their synchronizers at once. If it falls within
+two ``core_clk`` edges of a release of ``core_rst_n``, every ready and
+``hit_valid`` falls with it and stays low until both synchronizers have
+released. The flow leaves ``scan_en`` and ``test_mode`` free, so that
+shift paths get hold repair, and the sign-off modes set them by case
+analysis. Hold is timed in both modes at the FF corner.
 
 6.4 Scan and clock gating
 -------------------------
@@ -670,17 +735,21 @@ Signal                      Width   From, to      Meaning
 ``deliver_valid``           32      lanes, merge  bit 2k+c, lane k delivers on channel c
 ``deliver_record``          384     lanes, merge  lane k in bits 24k+23 to 24k, empty (23), end
                                                   (22), pattern (21:16), offset (15:0)
-``credit_valid``            2       merge, lanes  one message for each channel in this cycle
-``credit_grant``            2       merge, lanes  the message is a grant, else a single credit
-``credit_lane``             8       merge, lanes  lane of channel c's message in bits 4c+3 to 4c
+``credit_valid``            32      merge, lanes  bit 2k+c, a message of channel c to lane k
+``credit_grant``            32      merge, lanes  bit 2k+c, that message is a grant, else a
+                                                  single credit
 ``credit_slot``             10      merge, lanes  slot of channel c's message in bits 5c+4 to 5c
 ``credit_amount``           6       merge, lanes  credits of a grant (free staging entries) in
                                                   bits 3c+2 to 3c
 ``rec_accepted``            16      lanes, top    a record entered lane k's port register
 ==========================  ======  ============  ==================================================
 
-Every signal in this table comes from a register. The credit messages
-are broadcast to all lanes, and each lane takes those with its own number.
+Every signal in this table comes from a register. The slot and amount
+of a credit message are broadcast to all lanes, while its valid and grant
+bits are held once for each lane. A lane delivers in the cycle in which
+a grant arrives, so a lane number compared in every lane, or one grant
+bit fanned out to all of them, would stand in front of each lane's
+delivery register.
 
 8.5 Control and events
 ----------------------
@@ -889,13 +958,13 @@ the faulty variants of section 11.4 and writes their traces.
 
 The results of ``make model`` are listed in the following table. The
 times are for the check alone. Translation and compilation add about
-25 s for each model, and the whole target takes about 3 min 10 s.
+25 s for each model, and the whole target takes about 5 min 20 s.
 
 ==============  ===========  =============  ========  ========
 Model           States       Rules fired    Time      Result
 ==============  ===========  =============  ========  ========
-message         6,430,779    26,084,708     76 s      no error
-merge front     8,230,363    29,541,226     96 s      no error
+message         6,430,779    26,084,708     74 s      no error
+merge front     17,633,947   66,643,306     216 s     no error
 ==============  ===========  =============  ========  ========
 
 The properties are checked as listed in the following table. A deadlock
@@ -904,7 +973,8 @@ default. Every other step of either model adds a record, a beat, a
 descriptor, a credit or a retirement, so a state from which no block
 can retire leads to such a state. A one-off run of the merge-front
 model with two liveness properties (block 0 and block 3 each retire
-again from every state) also passed, in 391 s.
+again from every state) also passed, in 391 s. It was made before the
+change of section 12 and has not been repeated since.
 
 ====================  ===================================================  ===================================================
 Property              Message model                                        Merge-front model
@@ -1006,16 +1076,19 @@ records of a block                 an empty-block record, one last record
                                    followed by a last record at 5
 =================================  ==========================================
 
-The walk of the boundary into block n starts only once block n-2 has
-retired and the previous walk has pushed its done marker (section 5,
-rule 1). It publishes the frontier as the first column enters emission,
-pushes one hit per cycle, and pushes the last hit together with the done
-marker. The decision follows section 5, rules 2 and 3, without the
-look-ahead at the done marker. A channel whose target has been taken as
-a descriptor sends a grant from its registered state with the entries
-free after that cycle's pop, each later pop sends one slot-tagged
-credit, and the end record closes the lane's counter (section 5, rule
-4). A lane delivers its head on a channel only by its own counter.
+The first column of the boundary into block n enters emission once the
+previous walk has pushed its done marker, while block n-2 may still be
+retiring, and publishes the frontier. Its first push waits until block
+n-2 has retired (section 5, rule 1). The walk then pushes one hit per
+cycle and pushes the last hit together with the done marker. The
+decision follows section 5, rules 2 and 3, without the look-ahead at the
+done marker. A channel sends a grant in the cycle in which an end record
+enters and moves it to a block whose descriptor has been taken, or else
+from its registered state once the descriptor is taken, with the entries
+free after that cycle's pop and push. Each later pop sends one
+slot-tagged credit, and the end record closes the lane's counter
+(section 5, rule 4). A lane delivers its head on a channel by its own
+counter, or by a grant to it in the cycle in which the grant arrives.
 
 The first version of this model, with record offsets 2, 5 and 9, equal
 record offsets and the emission stage as a cycle of its own, passed
@@ -1155,9 +1228,11 @@ choice.
    stall covers the later decisions of the RTL.
 7. A single nondeterministic stall of the decision stands for the full
    output skid register and the missing base.
-8. The grant is sent from the registered channel state, one cycle after
-   the end record of the previous block enters, with the entries free
-   after that cycle's pop, as in the RTL.
+8. The grant is sent in the cycle in which the end record of the
+   previous block enters, with the entries free after that cycle's pop
+   and push, or from the registered channel state where the descriptor
+   came later, as in the RTL. A lane may deliver on a grant in the cycle
+   in which it arrives, as in the RTL.
 9. A lane reads only its own counter, open flag and tag. The plan's
    variants let a lane see the block that each channel requests, since
    the plan had no tags.
@@ -1207,7 +1282,35 @@ Case                       Content
 12 RTL freeze
 =============
 
-The RTL is frozen at commit ``b9a0d1c``. A later change to the RTL needs
-a reason from a report, a review finding or a failing test, and it is
-listed in this section with its commit and that reason. No change has
-been made since the freeze.
+The RTL was frozen at commit ``b9a0d1c`` and frozen again at commit
+``REFREEZE`` after the changes for the rate on uneven blocks. A later
+change to the RTL needs a reason from a report, a review finding or a
+failing test, and it is listed in this section with its commit and that
+reason. The changes since the first freeze are listed in the following
+table.
+
+=========  =====================================  ===============================================
+Commit     Change                                 Reason
+=========  =====================================  ===============================================
+REFREEZE   grant of the block two ahead as the    the uneven-block bench run lost 12 cycles in
+           end record enters (``hor_merge``),     64 hits for blocks alternating 7 and 1 records
+           grant used by the lane in its arrival  and 5 for 6 and 2, because a channel took 5
+           cycle (``hor_lane``), first column of  edges to refill and the walk of the next
+           a boundary held in emission            boundary started 3 edges after the pop that
+           (``hor_stitch``), section 3.3          allowed it
+REFREEZE   add and decision registers load        a bubble held in the pipeline while
+           while empty behind a full skid         ``hit_ready`` was low left as an idle cycle
+           register (``hor_merge``), section 4.5  once it rose
+REFREEZE   credit valid and grant held once for   with the grant used in its arrival cycle, the
+           each lane (``hor_merge``,              grant bit fanned out to all lanes through six
+           ``hor_lane``), section 8.4             buffers (445 ps), and placement gave -20.7 ps
+                                                  at its global-route estimate
+REFREEZE   each vector SRAM holds one half of P   with boundary parts streamed at the link's full
+           and of S, reads pass queued writes     rate, blocks alternating 7 and 1 ran at 0.846
+           unless both entries would be held      hits per cycle, since the two beats of a
+           (``hor_boundary``, ``hor_stitch``),    vector met the stitch read on one SRAM and
+           sections 3.2 and 4.2                   ``bnd_ready`` fell 1.3 times a block
+REFREEZE   the free queue entry loads the         the input budget of ``bnd_valid`` left 3.2 ps
+           boundary pins in every cycle           at global route, since the beat's accept fanned
+           (``hor_boundary``), section 4.2        out to 263 enables through three buffers
+=========  =====================================  ===============================================

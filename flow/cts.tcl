@@ -65,9 +65,8 @@ report_cts -out_file $out/cts.txt
 # Clock slew at the sinks
 # ----------------------------------------------------------------
 
-# Sign-off allows 60 ps of clock slew at TT, and the slow corner reads about
-# 6% above TT. Each net whose sinks see more than the slow-corner target
-# is split: the half of its sinks farther from its driver gets a buffer of
+# Each net whose sinks see more than the target slew at the slow corner is
+# split: the half of its sinks farther from its driver gets a buffer of
 # its own at their centre, fed beside the driver. The later steps balance
 # the arrivals again.
 proc sink_slews {} {
@@ -243,8 +242,7 @@ proc distance_um {inst x y} {
 
 # Each SRAM is clocked by a buffer 2 um outside its clock pins, fed from the
 # input of the tree buffer whose output arrival is nearest the mean arrival at
-# the registers that write and read the SRAM, less the designed early arrival
-# of the settings, at both corners. A far tap costs
+# the registers that write and read the SRAM, at both corners. A far tap costs
 # 0.5 ps for each um of wire added to the tree. Two more passes correct each
 # choice that missed by more than 10 ps by the error seen, and each SRAM keeps
 # the best tap found. The buffers are legalized at once, since a buffer moved
@@ -256,7 +254,7 @@ dict for {sram pins} $sram_pins {
     set talkers [sram_registers $sram $pins $latencies]
     foreach corner $corners {
         set values [lmap name $talkers { dict get $latencies $name $corner }]
-        dict set targets $sram $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values] - [dict get $sram_clock_early $corner]}]
+        dict set targets $sram $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     }
 }
 
@@ -584,12 +582,17 @@ proc branch_arrivals {net} {
 # buffer behind the same gate whose arrival brings it nearest the mean at
 # both corners, at 0.5 ps for each um of wire, if that gains at least 5 ps.
 # The wire to that buffer is not foreseen, so two more rounds feed each new
-# buffer again from the arrival that it actually saw.
+# buffer again from the arrival that it actually saw. A leaf with more than
+# two late port registers is a late group, not a straggler: buffers of their
+# own for a whole group (173 on one run) loaded the tree and left the group
+# later still, so such a leaf is left as it is.
 set single_report [open $out/port_singles.txt w]
 set single_index 0
+set single_group_max 2
 foreach round {1 2 3} {
     set latencies [register_latencies core_clk means]
-    set moves 0
+    set late {}
+    set late_on_leaf {}
     foreach name $ports {
         if {![dict exists $latencies $name]} continue
         set offset [dict create]
@@ -598,10 +601,23 @@ foreach round {1 2 3} {
         }
         set worst [tcl::mathfunc::max {*}[dict values $offset]]
         if {$worst <= $balance_limit} continue
+        set leaf [clock_driver [[$block findInst $name] findITerm CLK]]
+        dict set late $name [list $offset $worst $leaf]
+        dict incr late_on_leaf $leaf
+    }
 
+    set moves 0
+    dict for {name entry} $late {
+        lassign $entry offset worst leaf
+        if {[dict get $late_on_leaf $leaf] > $single_group_max} {
+            if {$round == 1} {
+                puts $single_report [format "round %d  %-60s late with %d others on %s, left to the group" \
+                    $round $name [expr {[dict get $late_on_leaf $leaf] - 1}] [expr {$leaf eq "" ? "no buffer" : [$leaf getName]}]]
+            }
+            continue
+        }
         set inst  [$block findInst $name]
         set clock [$inst findITerm CLK]
-        set leaf  [clock_driver $clock]
         if {$leaf eq "" || [[$leaf getMaster] getName] ne $clock_buffer} continue
         set node $leaf
         while {1} {

@@ -111,14 +111,11 @@ set utilization_max 0.70
 # Clock tree
 # ----------------------------------------------------------------
 
-# Sink slew target at the slow corner, 10% inside sign-off's 60 ps at TT
-# (the slow corner reads 6% above TT). The SRAM clocks arrive early at the
-# fast corner by their 50 ps input hold and the 8 ps uncertainty, less 13 ps
-# that any register gives from clock to output, and by the same share of the
-# insertion delay at the slow corner. Paths out of the SRAMs had 83 ps of hold
-# slack at the fast corner and paths into them 244 ps of setup slack.
-set clock_slew_target 57.0
-set sram_clock_early  [dict create slow 78.0 fast 45.0]
+# Sink slew target on the placement estimate. Sign-off allows 60 ps of
+# clock slew at TT, and the last routed run read it 6% higher at SS and 28%
+# higher extracted than estimated (62.5 against 48.7 ps on the worst leaf),
+# so 54 ps at TT, 10% inside the limit, is 45 ps here.
+set clock_slew_target 45.0
 
 # ----------------------------------------------------------------
 # Layers

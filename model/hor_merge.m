@@ -232,19 +232,25 @@ begin
   return m.frontierOffset = ALL_COLUMNS | m.frontierOffset > offset;
 end;
 
--- A lane delivers on a channel under the rule of the variant.
+-- A lane delivers on a channel under the rule of the variant. Under rule
+-- 4 a grant to the lane counts in the cycle in which it arrives.
 function laneDelivers(lane : Lane; channel : Channel) : boolean;
 begin
   if !m.lanes[lane].headValid then
     return false;
   endif;
   alias counter : m.lanes[lane].counter[channel] do
+  alias message : m.channels[channel].message do
     if CREDIT_RULE = 0 then
+      if message.valid & message.grant & message.lane = lane then
+        return message.amount > 0 & message.slot = slotOf(m.lanes[lane].head.sequence);
+      endif;
       return counter.open & counter.count > 0
            & counter.tag = slotOf(m.lanes[lane].head.sequence);
     endif;
     return counter.count > 0 & holds(m.channels[channel].target)
          & slotOf(m.channels[channel].target) = slotOf(m.lanes[lane].head.sequence);
+  endalias;
   endalias;
 end;
 
@@ -381,14 +387,14 @@ endruleset;
 -- Stitch load and start of the walk
 -- ----------------------------------------------------------------
 
--- The walk of the boundary into block n starts only once block n-2 has
--- retired, and only after the previous walk has pushed its done marker.
--- The first boundary after reset is suppressed. The frontier is published
--- as the first column enters emission, one cycle before its first hit
--- reaches the FIFO, and the model takes that as the load.
+-- The first column of the boundary into block n enters emission once the
+-- previous walk has pushed its done marker, while block n-2 may still be
+-- retiring, and its first push waits until block n-2 has retired. The
+-- first boundary after reset is suppressed. The frontier is published as
+-- the first column enters emission, and the model takes that as the load.
 ruleset code : Code do
   rule "stitch load"
-    !m.walking & holds(m.loadNext) & distance(m.current, m.loadNext) <= 1
+    !m.walking & holds(m.loadNext) & distance(m.current, m.loadNext) <= 2
     & (m.loadedAny | code = 0)
   ==>
   var
@@ -573,9 +579,10 @@ ruleset stall : boolean do
     endif;
 
     -- Column walk. It advances only while the FIFO holds at most
-    -- WALK_LIMIT entries before this cycle's pop, and pushes the last hit
-    -- of a boundary together with its done marker.
-    if m.walking & m.straddleFill <= WALK_LIMIT then
+    -- WALK_LIMIT entries before this cycle's pop and the block before the
+    -- walked one is retiring, and pushes the last hit of a boundary
+    -- together with its done marker.
+    if m.walking & m.straddleFill <= WALK_LIMIT & distance(m.current, m.walkSequence) <= 1 then
       walkSlot := slotOf(m.walkSequence);
       code     := m.table[walkSlot].code;
       if m.walkIndex < straddleCount(code) then
@@ -652,12 +659,21 @@ ruleset stall : boolean do
       endfor;
     endfor;
 
-    -- grant and credit messages, from the registered channel state
+    -- grant and credit messages, from the registered channel state, and
+    -- under rule 4 the grant of the block two ahead in the cycle in which
+    -- the end record arrives
     for c : Channel do
       undefine n.channels[c].message;
       n.channels[c].message.valid    := false;
       n.channels[c].message.returned := false;
-      if CREDIT_RULE != 1 & !m.channels[c].granted & holds(m.channels[c].target) then
+      if CREDIT_RULE = 0 & endArrived[c] & holds(n.channels[c].target) then
+        n.channels[c].message.valid  := true;
+        n.channels[c].message.grant  := true;
+        n.channels[c].message.lane   := m.table[slotOf(n.channels[c].target)].lane;
+        n.channels[c].message.slot   := slotOf(n.channels[c].target);
+        n.channels[c].message.amount := STAGING - n.channels[c].fill;
+        n.channels[c].granted        := true;
+      elsif CREDIT_RULE != 1 & !m.channels[c].granted & holds(m.channels[c].target) then
         n.channels[c].message.valid := true;
         n.channels[c].message.grant := true;
         n.channels[c].message.lane  := m.table[slotOf(m.channels[c].target)].lane;
@@ -707,15 +723,18 @@ ruleset stall : boolean do
         alias message : m.channels[c].message do
         alias counter : n.lanes[lane].counter[c] do
           if CREDIT_RULE = 0 then
-            if message.valid & message.grant & message.lane = lane then
-              counter.open  := true;
-              counter.tag   := message.slot;
-              counter.count := message.amount;
-            elsif n.lanes[lane].deliveryValid & n.lanes[lane].deliveryChannel = c
-                  & m.lanes[lane].head.ends then
+            if n.lanes[lane].deliveryValid & n.lanes[lane].deliveryChannel = c
+               & m.lanes[lane].head.ends then
               counter.open  := false;
               counter.count := 0;
               undefine counter.tag;
+            elsif message.valid & message.grant & message.lane = lane then
+              counter.open  := true;
+              counter.tag   := message.slot;
+              counter.count := message.amount;
+              if n.lanes[lane].deliveryValid & n.lanes[lane].deliveryChannel = c then
+                counter.count := counter.count - 1;
+              endif;
             else
               if message.valid & !message.grant & message.lane = lane
                  & m.lanes[lane].counter[c].open & m.lanes[lane].counter[c].tag = message.slot then

@@ -101,16 +101,13 @@ module hor #(
   logic [15:0]  rec_accepted;
   logic [31:0]  deliver_valid;
   logic [383:0] deliver_record;
-  logic [1:0]   credit_valid;
-  logic [1:0]   credit_grant;
-  logic [7:0]   credit_lane;
+  logic [31:0]  credit_valid;
+  logic [31:0]  credit_grant;
   logic [9:0]   credit_slot;
   logic [5:0]   credit_amount;
 
   for (genvar k = 0; k < 16; k++) begin : g_lane
-    hor_lane #(
-      .LANE (k)
-    ) u_lane (
+    hor_lane u_lane (
       .clock          (core_clk),
       .reset_n        (core_reset_n),
       .scan_enable    (scan_en),
@@ -118,9 +115,8 @@ module hor #(
       .rec_data       (rec_data[64*k +: 64]),
       .rec_ready      (lane_ready[k]),
       .rec_accepted   (rec_accepted[k]),
-      .credit_valid   (credit_valid),
-      .credit_grant   (credit_grant),
-      .credit_lane    (credit_lane),
+      .credit_valid   (credit_valid[2*k +: 2]),
+      .credit_grant   (credit_grant[2*k +: 2]),
       .credit_slot    (credit_slot),
       .credit_amount  (credit_amount),
       .deliver_valid  (deliver_valid[2*k +: 2]),
@@ -203,14 +199,14 @@ module hor #(
   // Boundary vectors and stitch
   // ------------------------------------------------------------
 
-  logic                  p_read_request;
-  logic [5:0]            p_read_address;
-  logic                  p_read_grant;
-  logic [255:0]          p_read_data;
-  logic                  s_read_request;
-  logic [5:0]            s_read_address;
-  logic                  s_read_grant;
-  logic [255:0]          s_read_data;
+  logic                  low_read_request;
+  logic [5:0]            low_read_address;
+  logic                  low_read_grant;
+  logic [255:0]          low_read_data;
+  logic                  high_read_request;
+  logic [5:0]            high_read_address;
+  logic                  high_read_grant;
+  logic [255:0]          high_read_data;
   logic [4*PATTERNS-1:0] length_table;
   logic                  straddle_valid;
   logic                  straddle_done;
@@ -235,14 +231,14 @@ module hor #(
     .slot_release      (slot_release),
     .slot_release_slot (slot_release_slot),
     .part_present      (part_present),
-    .p_read_request    (p_read_request),
-    .p_read_address    (p_read_address),
-    .p_read_grant      (p_read_grant),
-    .p_read_data       (p_read_data),
-    .s_read_request    (s_read_request),
-    .s_read_address    (s_read_address),
-    .s_read_grant      (s_read_grant),
-    .s_read_data       (s_read_data)
+    .low_read_request    (low_read_request),
+    .low_read_address    (low_read_address),
+    .low_read_grant      (low_read_grant),
+    .low_read_data       (low_read_data),
+    .high_read_request    (high_read_request),
+    .high_read_address    (high_read_address),
+    .high_read_grant      (high_read_grant),
+    .high_read_data       (high_read_data)
   );
 
   hor_stitch #(
@@ -254,14 +250,14 @@ module hor #(
     .next_sequence      (next_sequence),
     .slot_first         (slot_first),
     .part_present       (part_present),
-    .p_read_request     (p_read_request),
-    .p_read_address     (p_read_address),
-    .p_read_grant       (p_read_grant),
-    .p_read_data        (p_read_data),
-    .s_read_request     (s_read_request),
-    .s_read_address     (s_read_address),
-    .s_read_grant       (s_read_grant),
-    .s_read_data        (s_read_data),
+    .low_read_request     (low_read_request),
+    .low_read_address     (low_read_address),
+    .low_read_grant       (low_read_grant),
+    .low_read_data        (low_read_data),
+    .high_read_request     (high_read_request),
+    .high_read_address     (high_read_address),
+    .high_read_grant       (high_read_grant),
+    .high_read_data        (high_read_data),
     .length_table       (length_table),
     .p_consumed         (p_consumed),
     .p_consumed_slot    (p_consumed_slot),
@@ -297,7 +293,6 @@ module hor #(
     .deliver_record     (deliver_record),
     .credit_valid       (credit_valid),
     .credit_grant       (credit_grant),
-    .credit_lane        (credit_lane),
     .credit_slot        (credit_slot),
     .credit_amount      (credit_amount),
     .next_sequence      (next_sequence),

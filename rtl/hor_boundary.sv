@@ -13,14 +13,14 @@ module hor_boundary (
   input  logic             slot_release,
   input  logic [4:0]       slot_release_slot,
   output logic [127:0]     part_present,
-  input  logic             p_read_request,
-  input  logic [5:0]       p_read_address,
-  output logic             p_read_grant,
-  output logic [255:0]     p_read_data,
-  input  logic             s_read_request,
-  input  logic [5:0]       s_read_address,
-  output logic             s_read_grant,
-  output logic [255:0]     s_read_data
+  input  logic             low_read_request,
+  input  logic [5:0]       low_read_address,
+  output logic             low_read_grant,
+  output logic [255:0]     low_read_data,
+  input  logic             high_read_request,
+  input  logic [5:0]       high_read_address,
+  output logic             high_read_grant,
+  output logic [255:0]     high_read_data
 );
 
   // ----------------------------------------------------------------
@@ -28,7 +28,9 @@ module hor_boundary (
   // ----------------------------------------------------------------
 
   // The two queue entries are the port register: each is loaded
-  // straight from the pins under its own enable.
+  // straight from the pins under its own enable. The entry that a beat
+  // would take loads the pins in every cycle, so that bnd_valid sets only
+  // the valid flags and does not reach the 263 enables of an entry.
   logic         port_ready;
   logic [1:0]   entry_valid;
   logic [255:0] entry_data [2];
@@ -36,34 +38,40 @@ module hor_boundary (
   logic [1:0]   entry_part [2];
 
   logic         accept;
+  logic [1:0]   target;
   logic [1:0]   allocate;
   logic [1:0]   written;
   logic [1:0]   entry_held;
+  logic         entry_older;
 
   assign bnd_ready = port_ready;
   assign accept    = bnd_valid & bnd_ready;
 
-  assign allocate[0] = accept & ~entry_valid[0];
-  assign allocate[1] = accept & entry_valid[0];
-
+  // The arbitration below leaves at most one entry held, so a beat
+  // always finds the other entry free and ready stays high.
   assign entry_held = entry_valid & ~written;
 
-  // Ready assumes a beat is taken whenever ready is high, because the
-  // valid pin must not reach the ready flip-flop. Both SRAMs taking
-  // their writes leaves no entry held, so ready stays high.
+  assign target[0]   = ~entry_held[0];
+  assign target[1]   = entry_held[0];
+  assign allocate    = target & {2{accept}};
+
+  // The older entry is the one held when the other is loaded
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       entry_valid <= 2'b00;
+      entry_older <= 1'b0;
       port_ready  <= 1'b0;
     end else begin
       entry_valid <= entry_held | allocate;
-      port_ready  <= ~&entry_held & ~(|entry_held & port_ready);
+      if (accept)
+        entry_older <= entry_held[1];
+      port_ready  <= 1'b1;
     end
   end
 
   always_ff @(posedge clock) begin
     for (int i = 0; i < 2; i++) begin
-      if (allocate[i]) begin
+      if (target[i]) begin
         entry_data[i] <= bnd_data;
         entry_slot[i] <= bnd_slot;
         entry_part[i] <= bnd_part;
@@ -75,88 +83,80 @@ module hor_boundary (
   // SRAM arbitration
   // ----------------------------------------------------------------
 
-  // A read waits one cycle for a queued write to its SRAM, so that the
-  // stitch reads while the beats go to the other SRAM, and then wins.
-  logic [1:0] targets_prefix;
-  logic [1:0] targets_suffix;
-  logic       prefix_write_pending;
-  logic       suffix_write_pending;
-  logic       prefix_select;
-  logic       suffix_select;
-  logic       prefix_write;
-  logic       suffix_write;
-  logic       prefix_read_deferred;
-  logic       suffix_read_deferred;
+  // Each SRAM holds one half of both vectors, word {slot, vector}, so
+  // the two beats of a part pair go to different SRAMs. A read goes
+  // before a queued write to its SRAM unless that would hold both
+  // entries. With one beat queued for each SRAM the low read wins.
+  logic [1:0] targets_low;
+  logic [1:0] targets_high;
+  logic       low_write_pending;
+  logic       high_write_pending;
+  logic       low_select;
+  logic       high_select;
+  logic       low_write;
+  logic       high_write;
+  logic       both_pending;
 
-  assign targets_prefix[0] = entry_valid[0] & ~entry_part[0][1];
-  assign targets_prefix[1] = entry_valid[1] & ~entry_part[1][1];
-  assign targets_suffix[0] = entry_valid[0] & entry_part[0][1];
-  assign targets_suffix[1] = entry_valid[1] & entry_part[1][1];
+  assign targets_low[0]  = entry_valid[0] & ~entry_part[0][0];
+  assign targets_low[1]  = entry_valid[1] & ~entry_part[1][0];
+  assign targets_high[0] = entry_valid[0] & entry_part[0][0];
+  assign targets_high[1] = entry_valid[1] & entry_part[1][0];
 
-  assign prefix_write_pending = |targets_prefix;
-  assign suffix_write_pending = |targets_suffix;
+  assign low_write_pending  = |targets_low;
+  assign high_write_pending = |targets_high;
+  assign both_pending       = low_write_pending & high_write_pending;
 
-  // Two queued beats for one SRAM hit different words unless the
-  // sender repeats a part, so their write order is free.
-  assign prefix_select = ~targets_prefix[0];
-  assign suffix_select = ~targets_suffix[0];
+  // Two queued beats for one SRAM are written oldest first, so that
+  // newer beats passing through the other entry cannot hold one back.
+  assign low_select  = targets_low[1] & (~targets_low[0] | entry_older);
+  assign high_select = targets_high[1] & (~targets_high[0] | entry_older);
 
   // Words of the selected entries
-  logic [4:0] prefix_slot;
-  logic [4:0] suffix_slot;
-  logic       prefix_half;
-  logic       suffix_half;
+  logic [4:0] low_slot;
+  logic [4:0] high_slot;
+  logic       low_vector;
+  logic       high_vector;
 
-  assign prefix_slot = entry_slot[prefix_select];
-  assign suffix_slot = entry_slot[suffix_select];
-  assign prefix_half = entry_part[prefix_select][0];
-  assign suffix_half = entry_part[suffix_select][0];
+  assign low_slot    = entry_slot[low_select];
+  assign high_slot   = entry_slot[high_select];
+  assign low_vector  = entry_part[low_select][1];
+  assign high_vector = entry_part[high_select][1];
 
-  assign p_read_grant = p_read_request & (~prefix_write_pending | prefix_read_deferred);
-  assign s_read_grant = s_read_request & (~suffix_write_pending | suffix_read_deferred);
+  assign low_read_grant  = low_read_request & ~&targets_low;
+  assign high_read_grant = high_read_request & ~&targets_high & ~(both_pending & low_read_grant);
 
-  assign prefix_write = prefix_write_pending & ~p_read_grant;
-  assign suffix_write = suffix_write_pending & ~s_read_grant;
+  assign low_write  = low_write_pending & ~low_read_grant;
+  assign high_write = high_write_pending & ~high_read_grant;
 
-  assign written[0] = (prefix_write & ~prefix_select) | (suffix_write & ~suffix_select);
-  assign written[1] = (prefix_write & prefix_select) | (suffix_write & suffix_select);
-
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      prefix_read_deferred <= 1'b0;
-      suffix_read_deferred <= 1'b0;
-    end else begin
-      prefix_read_deferred <= p_read_request & ~p_read_grant;
-      suffix_read_deferred <= s_read_request & ~s_read_grant;
-    end
-  end
+  assign written[0] = (low_write & ~low_select) | (high_write & ~high_select);
+  assign written[1] = (low_write & low_select) | (high_write & high_select);
 
   // ----------------------------------------------------------------
   // Vector SRAMs
   // ----------------------------------------------------------------
 
-  logic [5:0] prefix_address;
-  logic [5:0] suffix_address;
+  logic [5:0] low_address;
+  logic [5:0] high_address;
 
-  assign prefix_address = p_read_grant ? p_read_address : {prefix_slot, prefix_half};
-  assign suffix_address = s_read_grant ? s_read_address : {suffix_slot, suffix_half};
+  assign low_address  = low_read_grant ? low_read_address : {low_slot, low_vector};
+  assign high_address = high_read_grant ? high_read_address : {high_slot, high_vector};
 
-  hor_ram_64x256 u_prefix_ram (
+  hor_ram_64x256 u_low_ram (
     .clock        (clock),
-    .chip_enable  (p_read_grant | prefix_write),
-    .write_enable (prefix_write),
-    .address      (prefix_address),
-    .write_data   (entry_data[prefix_select]),
-    .read_data    (p_read_data)
+    .chip_enable  (low_read_grant | low_write),
+    .write_enable (low_write),
+    .address      (low_address),
+    .write_data   (entry_data[low_select]),
+    .read_data    (low_read_data)
   );
 
-  hor_ram_64x256 u_suffix_ram (
+  hor_ram_64x256 u_high_ram (
     .clock        (clock),
-    .chip_enable  (s_read_grant | suffix_write),
-    .write_enable (suffix_write),
-    .address      (suffix_address),
-    .write_data   (entry_data[suffix_select]),
-    .read_data    (s_read_data)
+    .chip_enable  (high_read_grant | high_write),
+    .write_enable (high_write),
+    .address      (high_address),
+    .write_data   (entry_data[high_select]),
+    .read_data    (high_read_data)
   );
 
   // ----------------------------------------------------------------
@@ -171,9 +171,9 @@ module hor_boundary (
     end else begin
       for (int slot = 0; slot < 32; slot++) begin
         for (int part = 0; part < 4; part++) begin
-          if (prefix_write && prefix_slot == 5'(slot) && {1'b0, prefix_half} == 2'(part))
+          if (low_write && low_slot == 5'(slot) && {low_vector, 1'b0} == 2'(part))
             part_present[4*slot + part] <= 1'b1;
-          else if (suffix_write && suffix_slot == 5'(slot) && {1'b1, suffix_half} == 2'(part))
+          else if (high_write && high_slot == 5'(slot) && {high_vector, 1'b1} == 2'(part))
             part_present[4*slot + part] <= 1'b1;
           else if (slot_release && slot_release_slot == 5'(slot))
             part_present[4*slot + part] <= 1'b0;

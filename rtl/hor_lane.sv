@@ -2,9 +2,7 @@
 // hor_lane.sv    Record buffer and delivery of one lane
 // ----------------------------------------------------------------
 
-module hor_lane #(
-  parameter int LANE = 0
-) (
+module hor_lane (
   input  logic        clock,
   input  logic        reset_n,
   input  logic        scan_enable,
@@ -15,10 +13,9 @@ module hor_lane #(
   output logic        rec_ready,
   output logic        rec_accepted,
 
-  // Credit messages, one per channel
+  // Credit messages to this lane, one per channel
   input  logic [1:0]  credit_valid,
   input  logic [1:0]  credit_grant,
-  input  logic [7:0]  credit_lane,
   input  logic [9:0]  credit_slot,
   input  logic [5:0]  credit_amount,
 
@@ -207,7 +204,9 @@ module hor_lane #(
   // ------------------------------------------------------------
 
   // A grant opens the credits of a channel for one slot, and the end record
-  // of that block closes them, so credits left over are never reused.
+  // of that block closes them, so credits left over are never reused. The
+  // head may go out in the cycle in which the grant arrives, which keeps the
+  // refill of a channel within 3 edges of its end record.
 
   logic [4:0] head_slot;
   logic       head_end;
@@ -226,23 +225,27 @@ module hor_lane #(
     logic       open;
     logic [4:0] tag;
     logic [2:0] count;
+    logic       usable;
+    logic [4:0] usable_tag;
 
-    assign message        = credit_valid[c] & (credit_lane[4*c +: 4] == 4'(LANE));
+    assign message        = credit_valid[c];
     assign message_grant  = message & credit_grant[c];
     assign message_return = message & ~credit_grant[c] & open & (credit_slot[5*c +: 5] == tag);
 
-    assign deliver[c] = head_present & open & (count != 3'd0) & (head_slot == tag);
+    assign usable     = message_grant ? (credit_amount[3*c +: 3] != 3'd0) : (open & (count != 3'd0));
+    assign usable_tag = message_grant ? credit_slot[5*c +: 5] : tag;
+    assign deliver[c] = head_present & usable & (head_slot == usable_tag);
 
     always_ff @(posedge clock) begin
       if (!reset_n) begin
         open  <= 1'b0;
         count <= 3'd0;
-      end else if (message_grant) begin
-        open  <= 1'b1;
-        count <= credit_amount[3*c +: 3];
       end else if (deliver[c] && head_end) begin
         open  <= 1'b0;
         count <= 3'd0;
+      end else if (message_grant) begin
+        open  <= 1'b1;
+        count <= credit_amount[3*c +: 3] - {2'd0, deliver[c]};
       end else begin
         count <= count + {2'd0, message_return} - {2'd0, deliver[c]};
       end

@@ -11,10 +11,9 @@ module hor_merge (
   input  logic [31:0]  deliver_valid,
   input  logic [383:0] deliver_record,
 
-  // Credit messages, one per channel
-  output logic [1:0]   credit_valid,
-  output logic [1:0]   credit_grant,
-  output logic [7:0]   credit_lane,
+  // Credit messages, lane k channel c in bit 2k+c
+  output logic [31:0]  credit_valid,
+  output logic [31:0]  credit_grant,
   output logic [9:0]   credit_slot,
   output logic [5:0]   credit_amount,
 
@@ -58,6 +57,10 @@ module hor_merge (
   localparam int STAGING_DEPTH = 5;
 
   logic        output_full;
+  logic        add_valid;
+  logic        decision_valid;
+  logic        add_advance;
+  logic        decision_advance;
   logic [5:0]  current_sequence;
   logic [1:0]  pop;
   logic [1:0]  head_valid;
@@ -81,8 +84,14 @@ module hor_merge (
     logic [23:0] in_record;
     logic        in_end;
     logic [5:0]  unaccepted;
+    logic [5:0]  next_fill;
+    logic [5:0]  next_unaccepted;
     logic        grant;
+    logic        early_grant;
+    logic        any_grant;
     logic [3:0]  grant_lane;
+    logic [3:0]  fill_lane;
+    logic [3:0]  next_lane;
     logic [2:0]  staged;
     logic [2:0]  free_after_pop;
     logic [23:0] memory [4];
@@ -95,9 +104,8 @@ module hor_merge (
     logic        staging_clock;
     logic        head_present;
     logic [23:0] head_value;
-    logic        message_valid;
-    logic        message_grant;
-    logic [3:0]  message_lane;
+    logic [15:0] message_valid;
+    logic [15:0] message_grant;
     logic [4:0]  message_slot;
     logic [2:0]  message_amount;
 
@@ -117,19 +125,30 @@ module hor_merge (
     // Block fill_sequence is accepted when it lies below next_sequence
     assign unaccepted   = next_sequence - fill_sequence - 6'd1;
     assign grant        = ~fill_granted & ~unaccepted[5];
-    assign grant_lane   = slot_lane[4 * fill_sequence[4:0] +: 4];
+    assign fill_lane    = slot_lane[4 * fill_sequence[4:0] +: 4];
+
+    // The block two ahead is granted in the cycle in which the end record
+    // enters, which saves one edge on the refill of the channel.
+    assign next_fill       = fill_sequence + 6'd2;
+    assign next_unaccepted = next_sequence - next_fill - 6'd1;
+    assign early_grant     = in_end & ~next_unaccepted[5];
+    assign next_lane       = slot_lane[4 * next_fill[4:0] +: 4];
+
+    assign any_grant    = grant | early_grant;
+    assign grant_lane   = in_end ? next_lane : fill_lane;
     assign grant_select = 16'd1 << grant_lane;
 
+    // The end record arriving in this cycle takes one of the free entries
     assign staged         = {2'd0, head_present} + memory_count;
-    assign free_after_pop = 3'(STAGING_DEPTH) - staged + {2'd0, pop[c]};
+    assign free_after_pop = 3'(STAGING_DEPTH) - staged + {2'd0, pop[c]} - {2'd0, in_end};
 
     always_ff @(posedge clock) begin
       if (!reset_n) begin
         fill_sequence <= 6'(c);
         fill_granted  <= 1'b0;
       end else if (in_end) begin
-        fill_sequence <= fill_sequence + 6'd2;
-        fill_granted  <= 1'b0;
+        fill_sequence <= next_fill;
+        fill_granted  <= early_grant;
       end else if (grant) begin
         fill_granted <= 1'b1;
       end
@@ -140,36 +159,37 @@ module hor_merge (
     always_ff @(posedge clock) begin
       if (!reset_n) begin
         lane_select <= 16'd0;
-      end else if (grant) begin
+      end else if (any_grant) begin
         lane_select <= grant_select;
       end
     end
 
-    // Credit message, a grant of the free entries or a credit for one pop
+    // Credit message, a grant of the free entries or a credit for one pop.
+    // Valid and grant are held one bit for each lane, so that the lanes'
+    // delivery, which a grant reaches in its cycle of arrival, sees no
+    // broadcast and no lane compare. A credit goes to the lane granted last.
     always_ff @(posedge clock) begin
       if (!reset_n) begin
-        message_valid <= 1'b0;
+        message_valid <= 16'd0;
+        message_grant <= 16'd0;
+      end else if (any_grant) begin
+        message_valid <= grant_select;
+        message_grant <= grant_select;
       end else begin
-        message_valid <= grant | (fill_granted & pop[c] & ~in_end);
+        message_valid <= (fill_granted & pop[c] & ~in_end) ? lane_select : 16'd0;
+        message_grant <= 16'd0;
       end
     end
 
     always_ff @(posedge clock) begin
-      message_grant  <= grant;
-      message_slot   <= fill_sequence[4:0];
-      message_amount <= grant ? free_after_pop : 3'd1;
+      message_slot   <= in_end ? next_fill[4:0] : fill_sequence[4:0];
+      message_amount <= any_grant ? free_after_pop : 3'd1;
     end
 
-    // Every message goes to the lane granted last
-    always_ff @(posedge clock) begin
-      if (grant) begin
-        message_lane <= grant_lane;
-      end
+    for (genvar k = 0; k < 16; k++) begin : g_credit
+      assign credit_valid[2*k + c] = message_valid[k];
+      assign credit_grant[2*k + c] = message_grant[k];
     end
-
-    assign credit_valid[c]         = message_valid;
-    assign credit_grant[c]         = message_grant;
-    assign credit_lane[4*c +: 4]   = message_lane;
     assign credit_slot[5*c +: 5]   = message_slot;
     assign credit_amount[3*c +: 3] = message_amount;
 
@@ -265,8 +285,13 @@ module hor_merge (
   assign frontier_passed = frontier_valid & (frontier_slot == slot)
                          & (record_low ? (frontier_offset > {1'b0, record_offset[2:0]}) : frontier_offset[3]);
 
+  // A stage behind the full skid register still loads while it is empty,
+  // so no bubble is held in the pipeline while hit_ready is low.
+  assign add_advance      = ~output_full | ~add_valid;
+  assign decision_advance = add_advance | ~decision_valid;
+
   // Decision
-  assign go = ~output_full & base_loaded[current_sequence[1:0]];
+  assign go = decision_advance & base_loaded[current_sequence[1:0]];
 
   // An empty-block record waits behind every straddle hit of its block,
   // and goes with the last one.
@@ -314,7 +339,6 @@ module hor_merge (
 
   // Decision register. It copies the base and length of the block, so that
   // the add stage needs no select and an entry may reload after the swap.
-  logic        decision_valid;
   logic        decision_straddle;
   logic [4:0]  decision_slot;
   logic [15:0] decision_offset;
@@ -326,13 +350,13 @@ module hor_merge (
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       decision_valid <= 1'b0;
-    end else if (!output_full) begin
+    end else if (decision_advance) begin
       decision_valid <= take_straddle | (take_record & ~record_empty);
     end
   end
 
   always_ff @(posedge clock) begin
-    if (!output_full) begin
+    if (decision_advance) begin
       decision_straddle   <= take_straddle;
       decision_slot       <= slot;
       decision_offset     <= take_straddle ? {13'd0, straddle_offset} : record_offset;
@@ -438,7 +462,6 @@ module hor_merge (
   // Offset check and base add
   // ------------------------------------------------------------
 
-  logic        add_valid;
   logic [63:0] add_data;
   logic        drop;
   logic [16:0] low_sum;
@@ -455,15 +478,15 @@ module hor_merge (
       add_valid          <= 1'b0;
       event_offset_error <= 1'b0;
     end else begin
-      event_offset_error <= ~output_full & decision_valid & drop;
-      if (!output_full) begin
+      event_offset_error <= add_advance & decision_valid & drop;
+      if (add_advance) begin
         add_valid <= decision_valid & ~drop;
       end
     end
   end
 
   always_ff @(posedge clock) begin
-    if (!output_full) begin
+    if (add_advance) begin
       add_data <= {4'd0, decision_slot, decision_straddle, decision_pattern, file_offset};
     end
   end

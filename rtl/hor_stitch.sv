@@ -11,14 +11,14 @@ module hor_stitch #(
   input  logic [5:0]            next_sequence,
   input  logic [31:0]           slot_first,
   input  logic [127:0]          part_present,
-  output logic                  p_read_request,
-  output logic [5:0]            p_read_address,
-  input  logic                  p_read_grant,
-  input  logic [255:0]          p_read_data,
-  output logic                  s_read_request,
-  output logic [5:0]            s_read_address,
-  input  logic                  s_read_grant,
-  input  logic [255:0]          s_read_data,
+  output logic                  low_read_request,
+  output logic [5:0]            low_read_address,
+  input  logic                  low_read_grant,
+  input  logic [255:0]          low_read_data,
+  output logic                  high_read_request,
+  output logic [5:0]            high_read_address,
+  input  logic                  high_read_grant,
+  input  logic [255:0]          high_read_data,
   input  logic [4*PATTERNS-1:0] length_table,
   output logic                  p_consumed,
   output logic [4:0]            p_consumed_slot,
@@ -75,8 +75,8 @@ module hor_stitch #(
   logic       vectors_claimed;
   logic       start_reads;
 
-  logic       prefix_half;
-  logic       suffix_half;
+  logic       low_vector;
+  logic       high_vector;
 
   assign previous_slot   = load_slot - 5'd1;
   assign result_free     = ~result_full[load_pointer];
@@ -91,8 +91,8 @@ module hor_stitch #(
   // load edge of the boundary in the vector registers, provided that
   // boundary's result register is already free. Only that boundary can
   // fill the register, so the load edge is certain.
-  assign reads_ending    = (~p_read_request | (p_read_grant & prefix_half))
-                         & (~s_read_request | (s_read_grant & suffix_half));
+  assign reads_ending    = (~low_read_request | (low_read_grant & low_vector))
+                         & (~high_read_request | (high_read_grant & high_vector));
   assign vectors_claimed = (reads_pending != 2'd0) & result_full[load_pointer ^ reads_pending[1]];
   assign start_reads     = reads_ending & start_seen & ~slot_first[start_slot] & parts_ready & ~vectors_claimed;
 
@@ -154,37 +154,39 @@ module hor_stitch #(
   logic [1:0] prefix_loaded;
   logic [1:0] suffix_loaded;
 
+  // Each SRAM holds one half of both vectors. It reads its half of
+  // P(n-1) first and then its half of S(n).
   assign read_previous_slot = read_slot - 5'd1;
-  assign p_read_address     = {read_previous_slot, prefix_half};
-  assign s_read_address     = {read_slot, suffix_half};
+  assign low_read_address   = {low_vector ? read_slot : read_previous_slot, low_vector};
+  assign high_read_address  = {high_vector ? read_slot : read_previous_slot, high_vector};
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      p_read_request <= 1'b0;
-      s_read_request <= 1'b0;
-      prefix_half    <= 1'b0;
-      suffix_half    <= 1'b0;
+      low_read_request  <= 1'b0;
+      high_read_request <= 1'b0;
+      low_vector        <= 1'b0;
+      high_vector       <= 1'b0;
       prefix_capture <= 2'b00;
       suffix_capture <= 2'b00;
       prefix_loaded  <= 2'b00;
       suffix_loaded  <= 2'b00;
     end else begin
       if (start_reads)
-        p_read_request <= 1'b1;
-      else if (p_read_grant && prefix_half)
-        p_read_request <= 1'b0;
-      if (p_read_grant)
-        prefix_half <= ~prefix_half;
+        low_read_request <= 1'b1;
+      else if (low_read_grant && low_vector)
+        low_read_request <= 1'b0;
+      if (low_read_grant)
+        low_vector <= ~low_vector;
 
       if (start_reads)
-        s_read_request <= 1'b1;
-      else if (s_read_grant && suffix_half)
-        s_read_request <= 1'b0;
-      if (s_read_grant)
-        suffix_half <= ~suffix_half;
+        high_read_request <= 1'b1;
+      else if (high_read_grant && high_vector)
+        high_read_request <= 1'b0;
+      if (high_read_grant)
+        high_vector <= ~high_vector;
 
-      prefix_capture <= {p_read_grant & prefix_half, p_read_grant & ~prefix_half};
-      suffix_capture <= {s_read_grant & suffix_half, s_read_grant & ~suffix_half};
+      prefix_capture <= {high_read_grant & ~high_vector, low_read_grant & ~low_vector};
+      suffix_capture <= {high_read_grant & high_vector, low_read_grant & low_vector};
 
       // The next boundary's first capture can meet the load edge
       prefix_loaded <= (prefix_loaded & {2{~compute}}) | prefix_capture;
@@ -236,19 +238,19 @@ module hor_stitch #(
   );
 
   always_ff @(posedge prefix_low_clock) begin
-    prefix_low <= p_read_data & {256{reset_n}};
+    prefix_low <= low_read_data & {256{reset_n}};
   end
 
   always_ff @(posedge prefix_high_clock) begin
-    prefix_high <= p_read_data[HIGH_BITS-1:0] & {HIGH_BITS{reset_n}};
+    prefix_high <= high_read_data[HIGH_BITS-1:0] & {HIGH_BITS{reset_n}};
   end
 
   always_ff @(posedge suffix_low_clock) begin
-    suffix_low <= s_read_data & {256{reset_n}};
+    suffix_low <= low_read_data & {256{reset_n}};
   end
 
   always_ff @(posedge suffix_high_clock) begin
-    suffix_high <= s_read_data[HIGH_BITS-1:0] & {HIGH_BITS{reset_n}};
+    suffix_high <= high_read_data[HIGH_BITS-1:0] & {HIGH_BITS{reset_n}};
   end
 
   // ----------------------------------------------------------------
@@ -330,13 +332,15 @@ module hor_stitch #(
   // Column fetch
   // ----------------------------------------------------------------
 
-  // A walk starts only while at most one earlier boundary still has its
-  // done marker unpopped, which keeps it one boundary ahead of the merge.
+  // The first column of a boundary is fetched and staged for emission
+  // as soon as the walk reaches it. Its first push waits in emission (see
+  // below), which keeps the FIFO one boundary ahead of the merge.
   logic                walk_pointer;
   logic                walk_started;
   logic [1:0]          walk_ahead;
   logic                walk_allowed;
   logic                walk_start;
+  logic                walk_release;
   logic                fetch;
   logic [7:0]          fetch_mask;
   logic [7:0]          fetch_hot;
@@ -351,12 +355,13 @@ module hor_stitch #(
   logic                column_last;
   logic                column_any;
   logic [4:0]          column_slot;
+  logic                column_first;
   logic                column_taken;
 
   assign fetch_mask   = result_mask[walk_pointer];
   assign fetch_hot    = fetch_mask & ~(fetch_mask - 8'd1);
   assign fetch_rest   = fetch_mask & ~fetch_hot;
-  assign walk_allowed = result_full[walk_pointer] & (walk_started | ~walk_ahead[1]);
+  assign walk_allowed = result_full[walk_pointer];
   assign fetch        = walk_allowed & (~column_valid | column_taken);
   assign walk_start   = fetch & ~walk_started;
   assign done_popped  = straddle_pop & (straddle_done | straddle_pop_done);
@@ -403,9 +408,9 @@ module hor_stitch #(
           walk_started <= 1'b1;
         end
       end
-      if (walk_start && !done_popped)
+      if (walk_release && !done_popped)
         walk_ahead <= walk_ahead + 2'd1;
-      else if (done_popped && !walk_start)
+      else if (done_popped && !walk_release)
         walk_ahead <= walk_ahead - 2'd1;
     end
   end
@@ -432,6 +437,7 @@ module hor_stitch #(
       column_last   <= fetch_rest == 8'd0;
       column_any    <= fetch_mask != 8'd0;
       column_slot   <= result_slot[walk_pointer];
+      column_first  <= walk_start;
     end
   end
 
@@ -447,6 +453,7 @@ module hor_stitch #(
   logic                emit_last;
   logic                emit_any;
   logic [4:0]          emit_slot;
+  logic                emit_held;
 
   logic [3:0]          fifo_valid;
   straddle_entry_t     fifo_entry [4];
@@ -462,8 +469,10 @@ module hor_stitch #(
   logic                push_done;
 
   // Room for a hit and a done marker is judged before this cycle's pop,
-  // so the merge's pop does not reach the walk.
-  assign advance = emit_valid & ~fifo_valid[2];
+  // so the merge's pop does not reach the walk. The first push of a
+  // boundary waits while two boundaries have their done marker unpopped.
+  assign advance      = emit_valid & ~fifo_valid[2] & (~emit_held | ~walk_ahead[1]);
+  assign walk_release = advance & emit_held;
 
   // Lower set bits, as a log-depth prefix OR
   always_comb begin
@@ -506,12 +515,16 @@ module hor_stitch #(
   assign column_taken = column_valid & (~emit_valid | (advance & column_end));
 
   always_ff @(posedge clock) begin
-    if (!reset_n)
+    if (!reset_n) begin
       emit_valid <= 1'b0;
-    else if (column_taken)
+      emit_held  <= 1'b0;
+    end else if (column_taken) begin
       emit_valid <= 1'b1;
-    else if (advance && column_end)
-      emit_valid <= 1'b0;
+      emit_held  <= column_first;
+    end else if (advance) begin
+      emit_valid <= ~column_end;
+      emit_held  <= 1'b0;
+    end
   end
 
   always_ff @(posedge clock) begin

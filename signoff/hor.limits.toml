@@ -111,3 +111,15 @@ min    = 0.99
 [[goal]]
 figure = "bench_max_record_latency"    # FIGURE record_latency, in core_clk edges
 max    = 8
+
+[[goal]]
+figure = "bench_hit_rate_uneven"       # FIGURE hit_rate_uneven, uneven-block run
+min    = 0.99
+
+# ------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"                # bounding square of side 177.12 um, notch included
+max    = 31372
