@@ -58,15 +58,14 @@ xprop-fails: $(BUILD)/xprop/xprop.vvp
 # Continuous integration
 # ------------------------------------------------------------------
 
-ci: lint xprop xprop-fails model-test hits-carry hits-carry-fails bench ci-flow
+ci: lint xprop xprop-fails model-test hits-carry hits-carry-fails port-reset-mutant port-reset-mutant-fails bench ci-flow
 
 # Every level from a clean checkout to GDS and views, then the sign-off and
 # the project's own checks. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: gds views xprop xprop-fails model-test check-floorplan check-floorplan-fails lef-notch-test \
          check-vt-mix check-vt-mix-fails scan-shift scan-shift-fails \
-         hits-carry hits-carry-fails
+         hits-carry hits-carry-fails port-reset-mutant port-reset-mutant-fails rate-uneven
 	signoff run signoff/hor.toml -j $(THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) rate-uneven || echo "rate-uneven misses the rate, as signoff/pending lists under rate_uneven_blocks"
 
 clean:
 	rm -rf $(BUILD)/*

@@ -60,7 +60,11 @@
       "+test=slots",
       "+test=resets",
       "+test=registers",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=uneven",
+      "+test=bound +side=at",
+      "+test=bound +side=outside",
+      "+test=starve"
     ]
   },
   "spec": "doc/spec.rst",

@@ -104,3 +104,5 @@ check-floorplan-fails: $(FLOW_BUILD)/place/hor.odb
 # unconnected supply.
 ci-flow: place check-floorplan check-floorplan-fails
 	signoff run signoff/hor.toml --early $(FLOW_BUILD)/place/hor.odb --out $(EARLY_OUT)
+	signoff run signoff/hor_eco.toml --only lock --out $(EARLY_OUT)-eco-lock
+	signoff run signoff/hor_eco.toml --early $(FLOW_BUILD)/place/hor.odb --out $(EARLY_OUT)-eco

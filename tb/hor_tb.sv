@@ -162,7 +162,13 @@ module hor_tb;
   int          release_edges;
   bit          release_watch;
   bit          readies_up;
-  bit          beat_held;
+  bit          boundary_up;
+  longint      beat_last;
+  int          beat_run;
+  bit          beat_prefix;
+  longint      boundary_taken;
+  bit          trace_idle;
+  longint      trace_link[4];
 
   always @(posedge core_clk) begin
     logic [1023:0] data_next;
@@ -177,7 +183,7 @@ module hor_tb;
       end
       release_watch = 1'b0;
       hit_waiting   = 1'b0;
-      beat_held     = 1'b0;
+      boundary_up   = 1'b0;
     end else begin
       if (!previous_rst_n) begin
         release_watch = 1'b1;
@@ -210,15 +216,32 @@ module hor_tb;
 
       model.count_window(hit_ready, hit_valid);
 
-      // A stitch read lets a waiting beat go first at the next edge, so
-      // bnd_ready stays low for one edge at most while a beat is offered.
-      if (bnd_valid && !bnd_ready && readies_up) begin
-        if (beat_held) begin
-          fail("bnd_ready low at two edges in a row with a boundary beat offered");
-        end
-        beat_held = 1'b1;
-      end else begin
-        beat_held = 1'b0;
+      // Idle window cycles and boundary link use, on request
+      if (trace_idle && model.window_on && model.expect_head < model.expect_count
+          && model.block_mix[model.expect_block[model.expect_head]] == 0) begin
+        trace_link[{bnd_valid, bnd_ready}]++;
+      end
+      if (trace_idle && model.window_on && hit_ready && !hit_valid && model.expect_head < model.expect_count
+          && model.head_available()) begin
+        int n;
+        n = model.expect_block[model.expect_head];
+        $display("idle cycle %0d: block %0d (mix %0d, hit %0d of %0d), taken at %0d, parts %b, previous parts %b, next desc %0d",
+                 model.cycle, n, model.block_mix[n], model.expect_head - model.block_expect_first[n],
+                 model.block_expect_count[n], model.expect_record[model.expect_head] >= 0
+                 ? model.record_accept[model.expect_record[model.expect_head]] : model.block_first_accept[n],
+                 model.block_parts[n], n > 0 ? model.block_parts[n-1] : 4'hF, model.next_desc);
+      end
+
+      // bnd_ready stays high from its rise to the next core reset. Test
+      // mode hands the core reset to core_rst_n, and leaving it may put
+      // the core back into reset, so the watch starts again after it.
+      if (test_mode) begin
+        boundary_up = 1'b0;
+      end else if (bnd_ready) begin
+        boundary_up = 1'b1;
+      end else if (boundary_up && $realtime != core_reset_fall) begin
+        fail("bnd_ready fell after it rose, with core_rst_n high");
+        boundary_up = 1'b0;
       end
 
       // Handshakes
@@ -227,7 +250,13 @@ module hor_tb;
         model.last_progress = model.cycle;
       end
       if (bnd_valid && bnd_ready) begin
+        beat_run    = beat_last == model.cycle - 1 ? beat_run + 1 : 1;
+        beat_last   = model.cycle;
+        beat_prefix = model.bnd_part_selected < 2;
         model.accept_boundary();
+        if (boundary_complete(model.bnd_block, model.bnd_part_selected)) begin
+          boundary_taken = model.cycle;
+        end
         model.last_progress = model.cycle;
       end
       for (int k = 0; k < LANES; k++) begin
@@ -280,6 +309,15 @@ module hor_tb;
       finish_run();
     end
   end
+
+  // True when the beat just taken is the last of the four that a
+  // boundary needs, P(n-1) and S(n)
+  function automatic bit boundary_complete(int n, int part);
+    int b;
+    b = part < 2 ? n + 1 : n;
+    return b > 0 && b < model.block_count && !model.block_first[b] && model.block_parts[b-1][1:0] == 2'b11
+           && model.block_parts[b][3:2] == 2'b11;
+  endfunction
 
   // ----------------------------------------------------------------
   // Run control
@@ -531,7 +569,11 @@ module hor_tb;
     release_watch    = 1'b0;
     release_edges    = 0;
     readies_up       = 1'b0;
-    beat_held        = 1'b0;
+    boundary_up      = 1'b0;
+    beat_last        = -2;
+    beat_run         = 0;
+    beat_prefix      = 1'b0;
+    boundary_taken   = -1;
     forced_valids    = 1'b0;
     hit_waiting      = 1'b0;
     hit_waiting_word = '0;
@@ -983,6 +1025,39 @@ module hor_tb;
     recover_core($sformatf("reset at phase %0.2f", phase));
   endtask
 
+  // core_rst_n falls within the cycle after two boundary beats taken
+  // back to back, the second a P part (kind 0), or the given number of edges after the last
+  // part of a boundary was taken (kind 1 on), while its vectors are
+  // written, read and captured (block specification, section 3.2).
+  task automatic core_reset_after_beats(int kind);
+    longint start;
+    bit     seen;
+    string  what;
+    what  = kind == 0 ? "core reset after two boundary beats back to back, the second of P"
+                      : $sformatf("core reset %0d edges after the last part of a boundary", kind - 1);
+    start = model.cycle;
+    seen  = 1'b0;
+    while (!seen) begin
+      @(negedge core_clk);
+      if (kind == 0) begin
+        seen = beat_run >= 2 && beat_last == model.cycle && beat_prefix && bnd_valid;
+      end else begin
+        seen = boundary_taken == model.cycle - (kind - 1);
+      end
+      if (model.cycle - start > 4000) begin
+        fail($sformatf("%s: no such cycle in 4000", what));
+        return;
+      end
+    end
+    $display("resets: %s, at cycle %0d, %0d beats taken, bnd_valid %0d", what, model.cycle, model.parts_done,
+             bnd_valid);
+    #(model.random_range(5, 45) * core_period / 100.0);
+    assert_core_reset();
+    #(reset_ns);
+    core_rst_n = 1'b1;
+    recover_core(what);
+  endtask
+
   task automatic measure_bridge_write(output int wait_states);
     int id;
     int count;
@@ -1022,6 +1097,14 @@ module hor_tb;
       model.random_links();
       restart_after_core_reset(400);
       core_reset_mid_traffic($sformatf("core reset %0d mid-traffic", i), 1'b0);
+    end
+
+    // core reset with boundary beats in flight, each followed by the
+    // traffic of the next step
+    for (i = 0; i < 6; i++) begin
+      model.set_links(100, 100, 100, 100, 0);
+      restart_after_core_reset(200);
+      core_reset_after_beats(i);
     end
 
     // hresetn alone, mid-traffic; the hit stream goes on unharmed
@@ -1079,6 +1162,36 @@ module hor_tb;
     core_rst_n = 1'b1;
     recover_core("test-mode reset");
     test_mode = 1'b0;
+
+    // Leaving test mode one edge after a release made in test mode hands
+    // the core and the port gates back to their synchronizers, which have
+    // seen one edge only. The readies and hit_valid must fall with
+    // test_mode and stay low until the core leaves reset.
+    model.set_links(100, 100, 100, 100, 0);
+    restart_after_core_reset(20);
+    wait_core(60);
+    #(core_period * 0.2);
+    test_mode = 1'b1;
+    assert_core_reset();
+    #(reset_ns);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    @(posedge core_clk);
+    #(core_period * 0.25);
+    test_mode = 1'b0;
+    #0.005;
+    if (rec_ready != '0 || bnd_ready || desc_ready || hit_valid) begin
+      fail($sformatf("test mode left one edge after the release: rec_ready %04h bnd_ready %0d desc_ready %0d hit_valid %0d before the core left reset",
+                     rec_ready, bnd_ready, desc_ready, hit_valid));
+    end
+    for (i = 0; i < 2; i++) begin
+      @(negedge core_clk);
+      if (rec_ready != '0 || bnd_ready || desc_ready || hit_valid) begin
+        fail($sformatf("test mode left one edge after the release: rec_ready %04h bnd_ready %0d desc_ready %0d hit_valid %0d at falling edge %0d, before the core left reset",
+                       rec_ready, bnd_ready, desc_ready, hit_valid, i + 1));
+      end
+    end
+    recover_core("test mode left one edge after the release");
 
     // traffic after the last reset
     model.random_links();
@@ -1588,40 +1701,322 @@ module hor_tb;
   endtask
 
   // ================================================================
-  // Uneven blocks: lane 2 alternating with other lanes, 4 hits on average
+  // Uneven blocks and the bound of 4 hits per block
   // ================================================================
 
-  // The design misses the rate for the 7 and 1 and the 6 and 2 blocks, so
-  // this run stays out of the run list in design.json; 5 and 3 is the
-  // passing reference.
-  task automatic test_uneven();
-    int long_records[3];
-    int first_block;
-    int short_records;
-    string what;
-    long_records = '{7, 6, 5};
-    program_lengths(model.cyclic_lengths(), model.patterns);
-    bus_wait();
+  // Each mix is a list of block hit counts, repeated over its blocks.
+  // Every 2 consecutive blocks need at least 8 cycles. The mix with
+  // single 1-hit blocks between long blocks is in both lists.
+  string streamed_mixes[$] = '{"9,1", "8,2", "1,12,1,10,1,14,1,11", "7,1", "1,7", "6,2", "2,6"};
+  string buffered_mixes[$] = '{"7,1", "1,7", "6,2", "2,6", "1,12,1,10,1,14,1,11"};
+
+  // Streamed at exactly 4 hits on average, the boundary link and both
+  // vector memories are busy in every cycle, and a few idle cycles are
+  // allowed (interface specification, section 3.5).
+  string exact_mixes[$] = '{"7,1", "1,7", "6,2", "2,6"};
+  real   exact_floor    = 0.995;
+
+  function automatic bit exact_mix(string mix);
+    foreach (exact_mixes[m]) begin
+      if (exact_mixes[m] == mix) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic count_list_t mix_sizes(string text);
+    count_list_t sizes;
+    int          value;
+    bit          digits;
+    value  = 0;
+    digits = 1'b0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i < text.len() && text[i] >= 8'h30 && text[i] <= 8'h39) begin
+        value  = 10 * value + int'(text[i]) - 48;
+        digits = 1'b1;
+      end else begin
+        if (digits) begin
+          sizes.push_back(value);
+        end
+        value  = 0;
+        digits = 1'b0;
+      end
+    end
+    if (sizes.size() == 0) begin
+      fail($sformatf("bench: mix '%s' has no block", text));
+      sizes.push_back(4);
+    end
+    return sizes;
+  endfunction
+
+  function automatic real mix_rate(int m);
+    return model.mix_cycles[m] == 0 ? 0.0 : real'(model.mix_hits[m]) / real'(model.mix_cycles[m]);
+  endfunction
+
+  // Each mix behind a lead-in of workload blocks, with every link open as
+  // in the workload run. The lead-in fills the pipeline and counts for no
+  // mix. A mix needs some 200 blocks before its rate settles, as the
+  // boundary link first spends the lead it took during the lead-in.
+  task automatic stream_mix(int m, string mix, int blocks);
     model.set_links(100, 100, 100, 100, 0);
-    model.knobs_default();
+    model.force_hit_ready(1'b1);
+    model.mix_current = -1;
+    model.plan_mix('{4, 20, 12, 8, 16, 6, 14, 10}, 24, 1'b1);
+    model.mix_current = m;
+    model.plan_mix(mix_sizes(mix), blocks, 1'b1);
+    model.mix_current = -1;
+    model.window_on  = 1'b1;
+    model.traffic_on = 1'b1;
+    wait_drain(40 * blocks + 4000, $sformatf("streamed mix %s", mix));
+    model.window_on = 1'b0;
+  endtask
+
+  // The output is held until every record and boundary part of the
+  // mix has been taken, then stays ready
+  task automatic buffered_mix(int m, string mix, int blocks, bit straddles);
+    longint start;
+    model.set_links(100, 100, 100, 100, 0);
+    model.force_hit_ready(1'b0);
+    model.mix_current = m;
+    model.plan_mix(mix_sizes(mix), blocks, straddles);
+    model.mix_current = -1;
+    model.traffic_on  = 1'b1;
+    start = model.cycle;
+    while (!(model.next_desc == model.block_count && model.records_accepted == model.record_count
+             && model.parts_done == 4 * model.block_count)) begin
+      step(start, 6000, $sformatf("buffered mix %s: blocks taken", mix));
+    end
+    wait_core(60);
+    model.window_on = 1'b1;
+    model.force_hit_ready(1'b1);
+    wait_drain(4000, $sformatf("buffered mix %s", mix));
+    model.window_on = 1'b0;
+  endtask
+
+  // Plays the streamed and then the buffered mixes, and prints the
+  // lowest rate over them as the figure
+  task automatic rate_mixes(string streamed[$], string buffered[$], string run, string figure);
+    string names[$];
+    real   floors[$];
+    int    blocks;
+    real   lowest;
+    string mix;
+    if (!$value$plusargs("blocks=%d", blocks)) begin
+      blocks = 256;
+    end
+    if ($value$plusargs("mix=%s", mix)) begin
+      streamed = '{mix};
+      if (buffered.size() > 0) begin
+        buffered = '{mix};
+      end
+    end
+    program_lengths(model.random_lengths(0), model.patterns);
+    bus_wait();
+    foreach (streamed[m]) begin
+      names.push_back({streamed[m], " streamed"});
+      floors.push_back(exact_mix(streamed[m]) ? exact_floor : 0.99);
+      stream_mix(names.size() - 1, streamed[m], blocks);
+    end
+    foreach (buffered[m]) begin
+      names.push_back({buffered[m], " buffered"});
+      floors.push_back(0.99);
+      buffered_mix(names.size() - 1, buffered[m], 16, 1'b1);
+    end
+    check_counters(run);
+
+    // lowest rate over the mixes
+    lowest = 1.0;
+    foreach (names[m]) begin
+      $display("%s: mix %s: %0d hits in %0d window cycles, rate %0.4f", run, names[m], model.mix_hits[m],
+               model.mix_cycles[m], mix_rate(m));
+      if (mix_rate(m) < lowest) begin
+        lowest = mix_rate(m);
+      end
+      if (real'(model.mix_hits[m]) < floors[m] * real'(model.mix_cycles[m]) || model.mix_cycles[m] == 0) begin
+        fail($sformatf("%s: mix %s: %0d hits in %0d window cycles, below %0.3f hits per cycle", run, names[m],
+                       model.mix_hits[m], model.mix_cycles[m], floors[m]));
+      end
+    end
+    $display("%s: %0d hits in %0d window cycles over the run", run, model.window_hits, model.window_cycles);
+    if (trace_idle) begin
+      $display("%s: boundary link while the first mix retires: %0d beats taken, %0d held, %0d idle with ready, %0d idle without",
+               run, trace_link[3], trace_link[2], trace_link[1], trace_link[0]);
+    end
+    $display("FIGURE %s %0.4f", figure, lowest);
+  endtask
+
+  task automatic test_uneven();
+    rate_mixes(streamed_mixes, buffered_mixes, "uneven", "hit_rate_uneven");
+  endtask
+
+  // Mixes at the bound of 8 cycles for every 2 consecutive blocks and
+  // just outside it, each buffered and checked against its stated number
+  // of idle window cycles. The mix 7,0 ends on a block of 7, so that
+  // each of its 8 empty blocks has a hit after it.
+  task automatic test_bound();
+    string mixes[$];
+    int    blocks[$];
+    int    idle_expected[$];
+    bit    straddles[$];
+    string side;
+    string mix;
+    int    value;
+    int    idle;
+    if (!$value$plusargs("side=%s", side)) begin
+      side = "at";
+    end
+
+    // Idle cycles as the Rombowline-HOR interface specification, section
+    // 3.5, gives them
+    case (side)
+      "at": begin
+        mixes         = '{"7,1", "7,1", "6,2", "6,2", "7,0"};
+        blocks        = '{16, 16, 16, 16, 17};
+        idle_expected = '{0, 0, 0, 0, 8};
+        straddles     = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b1};
+      end
+      "outside": begin
+        mixes         = '{"10,1,1", "11,0,1", "13,1,1,1", "13,1,1,1", "9,1,1,1"};
+        blocks        = '{24, 16, 16, 24, 16};
+        idle_expected = '{0, 5, 3, 5, 10};
+        straddles     = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
+      end
+      default: begin
+        fail($sformatf("bench: unknown side %s of the bound", side));
+      end
+    endcase
+
+    // one mix of the plusargs instead
+    if ($value$plusargs("mix=%s", mix)) begin
+      mixes         = '{mix};
+      blocks        = '{16};
+      idle_expected = '{0};
+      straddles     = '{1'b0};
+      if ($value$plusargs("blocks=%d", value)) begin
+        blocks[0] = value;
+      end
+      if ($value$plusargs("idle=%d", value)) begin
+        idle_expected[0] = value;
+      end
+      if ($value$plusargs("straddles=%d", value)) begin
+        straddles[0] = value != 0;
+      end
+    end
+
+    program_lengths(model.random_lengths(0), model.patterns);
+    bus_wait();
+    foreach (mixes[m]) begin
+      buffered_mix(m, mixes[m], blocks[m], straddles[m]);
+    end
+    check_counters("bound");
+    foreach (mixes[m]) begin
+      string boundaries;
+      boundaries = straddles[m] ? "straddles" : "records only";
+      idle = int'(model.mix_cycles[m] - model.mix_hits[m]);
+      $display("bound %s: mix %s, %0d blocks, %s: %0d hits in %0d window cycles, %0d idle, %0d expected", side,
+               mixes[m], blocks[m], boundaries, model.mix_hits[m], model.mix_cycles[m], idle, idle_expected[m]);
+      if (idle != idle_expected[m] || model.mix_cycles[m] == 0) begin
+        fail($sformatf("bound %s: mix %s, %0d blocks: %0d idle window cycles, expected %0d", side, mixes[m],
+                       blocks[m], idle, idle_expected[m]));
+      end
+    end
+  endtask
+
+  // ================================================================
+  // Vector reads behind a run of beats of one half
+  // ================================================================
+
+  // Part held of 40 blocks of 6 hits is held back, and so is the other
+  // half's S part of blocks 2 to 33. Boundary 1 waits for part held of
+  // block 0 while that S run arrives back to back, then gets it. Later
+  // part held of every block is sent as one run of back-to-back beats,
+  // and every boundary behind the run waits for its read of that half
+  // (block specification, section 4.2). The lag printed is the most
+  // edges from the transfer of a boundary's last part to the first hit
+  // of its block, where the block before had no hit left by then.
+  task automatic starve_half(int held);
+    string  what;
+    int     base;
+    int     blocks;
+    int     run;
+    int     other;
+    int     lag_max;
+    int     lag_block;
+    longint start;
+    longint complete[int];
+    bit     counted[int];
+    what   = $sformatf("starve part %0d", held);
+    other  = held ^ 3;
+    blocks = 40;
+    base   = model.block_count;
+    model.plan_mix('{6}, blocks, 1'b1);
+    for (int n = base; n < base + blocks; n++) begin
+      model.part_release[4*n + held] = HOLD;
+      if (n >= base + 2 && n < base + 34) begin
+        model.part_release[4*n + other] = HOLD;
+      end
+    end
     model.traffic_on = 1'b1;
 
-    foreach (long_records[i]) begin
-      short_records = 8 - long_records[i];
-      what = $sformatf("lane 2 alternating %0d and %0d", long_records[i], short_records);
-      model.force_hit_ready(1'b0);
-      if (model.block_count % 2 == 1) begin
-        model.plan_one_lane_blocks(9, 1, 4);
-      end
-      first_block = model.block_count;
-      model.plan_alternating_blocks(2, 16, long_records[i], short_records);
-      buffered_rate(first_block, model.block_count - 1, what);
-      if (rate_gaps != 0) begin
-        fail($sformatf("%s: %0d cycles without a hit", what, rate_gaps));
-      end
-      wait_drain(4000, what);
+    // boundary 1 short of one part
+    start = model.cycle;
+    while (!(model.block_parts[base][held ^ 1] && model.block_parts[base + 1][3:2] == 2'b11
+             && model.block_records_sent[base] == model.block_record_count[base])) begin
+      step(start, 4000, {what, ": boundary 1 short of one part"});
     end
-    check_counters("uneven");
+    for (int n = base + 2; n < base + 34; n++) begin
+      model.part_release[4*n + other] = model.cycle;
+    end
+    wait_core(4);
+    model.part_release[4*base + held] = model.cycle;
+    wait_core(300);
+
+    // the run, then the drain
+    for (int n = base; n < base + blocks; n++) begin
+      model.part_release[4*n + held] = model.cycle;
+    end
+    run       = 0;
+    lag_max   = 0;
+    lag_block = -1;
+    start     = model.cycle;
+    while (model.work_pending()) begin
+      if (beat_last == model.cycle && beat_run > run) begin
+        run = beat_run;
+      end
+      for (int n = base + 1; n < base + blocks; n++) begin
+        if (!complete.exists(n) && model.block_parts[n-1][1:0] == 2'b11 && model.block_parts[n][3:2] == 2'b11) begin
+          complete[n] = model.cycle;
+          counted[n]  = model.block_done(n - 1);
+        end
+        if (complete.exists(n) && counted[n] && model.block_hits_left[n] < model.block_expect_count[n]) begin
+          if (model.cycle - complete[n] > lag_max) begin
+            lag_max   = int'(model.cycle - complete[n]);
+            lag_block = n - base;
+          end
+          counted[n] = 1'b0;
+        end
+      end
+      step(start, 20000, {what, ": traffic finished"});
+    end
+    wait_core(24);
+    $display("starve: part %0d held, longest run of back-to-back beats %0d, boundary %0d first hit %0d edges after its last part",
+             held, run, lag_block, lag_max);
+    if (run < 28) begin
+      fail($sformatf("bench: %s: longest run of back-to-back beats %0d, expected 28 at least", what, run));
+    end
+  endtask
+
+  // Both halves in turn. Every hit is checked as it comes, and the
+  // monitor of the link engine sees any fall of bnd_ready.
+  task automatic test_starve();
+    program_lengths(model.random_lengths(0), model.patterns);
+    bus_wait();
+    model.set_links(100, 100, 100, 100, 0);
+    model.force_hit_ready(1'b1);
+    starve_half(1);
+    starve_half(0);
+    check_counters("starve");
   endtask
 
   // ================================================================
@@ -1632,6 +2027,7 @@ module hor_tb;
     bus   = new();
     model = new();
     init_bench();
+    trace_idle = $test$plusargs("trace_idle");
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -1650,6 +2046,8 @@ module hor_tb;
       "registers": test_registers();
       "ordering":  test_ordering();
       "uneven":    test_uneven();
+      "starve":    test_starve();
+      "bound":     test_bound();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", model.cycle);

@@ -17,6 +17,9 @@ package hor_tb_pkg;
   localparam int     MAX_RECORDS  = 65536;
   localparam int     MAX_EXPECT   = 131072;
   localparam longint HOLD         = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam int     MIXES        = 16;
+
+  typedef int count_list_t[$];
 
   // ----------------------------------------------------------------
   // Register map
@@ -412,6 +415,13 @@ package hor_tb_pkg;
     longint       latency_sum;
     longint       latency_samples;
 
+    // window cycles and hits by the mix of the head hit's block
+    int           mix_current;
+    int           block_mix           [MAX_BLOCKS];
+    longint       mix_cycles          [MIXES];
+    longint       mix_hits            [MIXES];
+    int           lane_order[$];
+
     // results of boundary_straddles and merge_block
     int           straddle_list[$];
     logic [63:0]  merged_words[$];
@@ -447,6 +457,7 @@ package hor_tb_pkg;
       latency_max     = 0;
       latency_sum     = 0;
       latency_samples = 0;
+      clear_mix_figures();
       patterns        = MAX_PATTERNS;
       vector_keep     = '1;
       length_other    = '0;
@@ -481,6 +492,14 @@ package hor_tb_pkg;
         lane_next[k]    = 0;
         rec_on[k]       = 1'b0;
         rec_selected[k] = 0;
+      end
+    endfunction
+
+    function void clear_mix_figures();
+      mix_current = -1;
+      for (int m = 0; m < MIXES; m++) begin
+        mix_cycles[m] = 0;
+        mix_hits[m]   = 0;
       end
     endfunction
 
@@ -558,6 +577,7 @@ package hor_tb_pkg;
       block_hits_left[n]    = 0;
       block_expect_first[n] = expect_count;
       block_expect_count[n] = 0;
+      block_mix[n]          = mix_current;
       lane_queue[lane].push_back(n);
       return n;
     endfunction
@@ -1016,10 +1036,18 @@ package hor_tb_pkg;
 
     // Output window for the hit rate
     function void count_window(bit hit_ready, bit hit_valid);
+      int mix;
       if (window_on && hit_ready && expect_head < expect_count && head_available()) begin
+        mix = block_mix[expect_block[expect_head]];
         window_cycles++;
+        if (mix >= 0) begin
+          mix_cycles[mix]++;
+        end
         if (hit_valid) begin
           window_hits++;
+          if (mix >= 0) begin
+            mix_hits[mix]++;
+          end
         end
       end
     endfunction
@@ -1113,18 +1141,24 @@ package hor_tb_pkg;
     logic [31:0]  length_words[MAX_PATTERNS];
     logic [11:0]  address_list[$];
 
+    // Every lane once in a shuffled order, then again
+    function int shuffled_lane();
+      if (lane_order.size() == 0) begin
+        for (int k = 0; k < LANES; k++) begin
+          lane_order.insert(random_below(lane_order.size() + 1), k);
+        end
+      end
+      return lane_order.pop_front();
+    endfunction
+
     // Every lane busy in turn, blocks of 4 to 20 hits with straddles
     function void plan_workload(int blocks);
-      int lanes[$];
       for (int i = 0; i < blocks; i++) begin
         int n;
+        int lane;
         int count;
-        if (lanes.size() == 0) begin
-          for (int k = 0; k < LANES; k++) begin
-            lanes.insert(random_below(lanes.size() + 1), k);
-          end
-        end
-        n = plan_block(lanes.pop_front(), random_range(64, 4096), i == 0, random_offset42());
+        lane = shuffled_lane();
+        n = plan_block(lane, random_range(64, 4096), i == 0, random_offset42());
         block_suffix[n] = random_vector(20);
         block_prefix[n] = random_vector(20);
         count = random_range(4, 20);
@@ -1136,6 +1170,38 @@ package hor_tb_pkg;
         end
         add_random_records(n, count, 0);
         close_block(n);
+      end
+    endfunction
+
+    // Blocks with the lanes and lengths of the workload, whose output hits
+    // repeat the list sizes. With straddles the boundaries are those of the
+    // workload, else every hit has its record.
+    function void plan_mix(count_list_t sizes, int blocks, bit straddles_on);
+      for (int i = 0; i < blocks; i++) begin
+        int n;
+        int lane;
+        int hits;
+        int straddles;
+        hits = sizes[i % sizes.size()];
+        lane = shuffled_lane();
+        n = plan_block(lane, random_range(64, 4096), block_count == 0, random_offset42());
+        if (straddles_on) begin
+          block_suffix[n] = random_vector(20);
+          block_prefix[n] = random_vector(20);
+        end
+        straddles = block_first[n] ? 0 : boundary_straddles(block_prefix[n-1], block_suffix[n], length_model);
+
+        // too many straddle hits for a short block
+        if (straddles > hits) begin
+          block_suffix[n] = '0;
+          straddles = 0;
+        end
+
+        add_random_records(n, hits - straddles, 0);
+        close_block(n);
+        if (block_expect_count[n] != hits) begin
+          fail($sformatf("bench: block %0d of a mix has %0d hits, planned %0d", n, block_expect_count[n], hits));
+        end
       end
     endfunction
 

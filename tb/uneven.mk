@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------
-# uneven.mk    Bench run of the uneven-block hit rate
+# uneven.mk    Bench runs of the uneven-block hit rate
 # ----------------------------------------------------------------
 
 UNEVEN_BUILD  ?= build/uneven
@@ -31,16 +31,30 @@ $(UNEVEN_BUILD)/obj/bench: $(UNEVEN_MACROS) $(UNEVEN_CELLS) $(UNEVEN_RTL) $(UNEV
 	    > $(UNEVEN_BUILD)/build.log 2>&1 || { tail -40 $(UNEVEN_BUILD)/build.log; exit 1; }
 
 # ------------------------------------------------------------------
-# Run
+# Runs
 # ------------------------------------------------------------------
 
-# The run passes only when its last bench line is BENCH PASS and no line
-# says BENCH FAIL; a crash or the time limit fails it too.
+# Each run passes only when its last bench line is BENCH PASS and no line
+# says BENCH FAIL. A crash or the time limit fails it too.
+define UNEVEN_PLAY
+failed=0; \
+for run in $(1); do \
+    name=$$(echo $$run | tr -d +); plusargs=$$(echo $$run | tr , ' '); \
+    timeout $(UNEVEN_TIME) $(UNEVEN_BUILD)/obj/bench +verilator+seed+1 $$plusargs +period_ns=$(UNEVEN_PERIOD) \
+        > $(UNEVEN_BUILD)/$$name.log 2>&1; status=$$?; \
+    grep -E '^(FIGURE|BENCH|uneven|bound)' $(UNEVEN_BUILD)/$$name.log; \
+    if [ $$status -ne 0 ]; then echo "$@: $$name stopped with exit $$status"; failed=1; \
+    elif grep -q '^BENCH FAIL' $(UNEVEN_BUILD)/$$name.log; then echo "$@: $$name failed"; failed=1; \
+    elif ! grep '^BENCH ' $(UNEVEN_BUILD)/$$name.log | tail -1 | grep -qx 'BENCH PASS'; then \
+        echo "$@: $$name has no BENCH PASS"; failed=1; fi; \
+done; \
+exit $$failed
+endef
+
+# The uneven run and the two runs at the bound, as the sign-off's run
+# list gives them
+UNEVEN_RUNS = $(shell $(call UNEVEN_JSON,' '.join(a.replace(' ', ',') for a in design['bench']['plusargs'] if a.split()[0] in ('+test=uneven', '+test=bound'))))
+
 rate-uneven: $(UNEVEN_BUILD)/obj/bench
-	@timeout $(UNEVEN_TIME) $< +verilator+seed+1 +test=uneven +period_ns=$(UNEVEN_PERIOD) \
-	    > $(UNEVEN_BUILD)/run.log 2>&1; status=$$?; \
-	cat $(UNEVEN_BUILD)/run.log; \
-	if [ $$status -ne 0 ]; then echo "rate-uneven: the run stopped with exit $$status"; exit 1; fi
-	@if grep -q '^BENCH FAIL' $(UNEVEN_BUILD)/run.log; then echo "rate-uneven: the bench failed"; exit 1; fi
-	@grep '^BENCH ' $(UNEVEN_BUILD)/run.log | tail -1 | grep -qx 'BENCH PASS' \
-	    || { echo "rate-uneven: no BENCH PASS"; exit 1; }
+	@if [ -z "$(UNEVEN_RUNS)" ]; then echo "rate-uneven: design.json lists no uneven or bound run"; exit 1; fi; \
+	$(call UNEVEN_PLAY,$(UNEVEN_RUNS))
