@@ -112,12 +112,15 @@ B1     Part 1 of 28 blocks sent back to back   lesser    Wait bound stated, one 
        holds the high vector read for 29                 of beats of its half and at most 65 cycles,
        cycles, where the text allowed one                and long or repeated runs added to malformed
                                                          input (spec 4.2, interface 5)
-B2     A read that passes with both queue      lesser    The testbench fails on any fall of              every run
+B2     A read that passes with both queue      lesser    The testbench fails on any fall of              every run, starve
        entries held loses a beat, seen only              ``bnd_ready`` after it rose with the core out
-       by the watchdog 20,000 cycles later               of reset (interface 2.1)
+       by the watchdog 20,000 cycles later               of reset (interface 2.1), and the starve run
+                                                         fails when its series does not drain
 =====  ======================================  ========  ==============================================  ========================
 
 No fault of function was found in the change. The queue state of B2
-(both entries held) is inside the design, so the testbench, which
-works at the ports, sees it only as the fall of ``bnd_ready`` that
-follows it or as a lost beat.
+(both entries held) is inside the design, so the testbench, which works
+at the ports, sees it only as a lost beat. The read wait of B1 is not
+checked at the ports either. After a run of 32 beats of one half, the
+first hit of the block came 41 to 42 edges after the boundary's last
+part, which the starve run prints.
