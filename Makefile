@@ -50,6 +50,7 @@ xprop-fails: $(BUILD)/xprop/xprop.vvp
 -include flow/checks.mk
 -include flow/scan.mk
 -include scripts/eco_checks.mk
+-include eco/eco.mk
 -include tb/uneven.mk
 -include tests/formal/formal.mk
 -include model/model.mk
@@ -60,12 +61,37 @@ xprop-fails: $(BUILD)/xprop/xprop.vvp
 
 ci: lint xprop xprop-fails model-test hits-carry hits-carry-fails port-reset-mutant port-reset-mutant-fails bench ci-flow
 
-# Every level from a clean checkout to GDS and views, then the sign-off and
-# the project's own checks. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff: gds views xprop xprop-fails model-test check-floorplan check-floorplan-fails lef-notch-test \
-         check-vt-mix check-vt-mix-fails scan-shift scan-shift-fails \
-         hits-carry hits-carry-fails port-reset-mutant port-reset-mutant-fails rate-uneven
-	signoff run signoff/hor.toml -j $(THREADS) $(SIGNOFF_ARGS)
+# Every level of both revisions from a clean checkout: the base to GDS and
+# views, the late change by ECO on it with its own GDS and views, the
+# project's own checks of each, then the sign-off of each revision.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv. Both sign-off runs go
+# ahead when the first fails, and the target fails if either does.
+BASE_CHECKS = gds views xprop xprop-fails model-test check-floorplan check-floorplan-fails lef-notch-test \
+              check-vt-mix check-vt-mix-fails scan-shift scan-shift-fails \
+              hits-carry hits-carry-fails port-reset-mutant port-reset-mutant-fails rate-uneven
+ECO_CHECKS  = eco eco-checks compare-macros compare-macros-fails compare-clock-wires compare-clock-wires-fails
+
+.PHONY: eco-checks release
+
+# The Vt mix and the scan shift of the late change's database and netlist
+eco-checks: eco
+	$(MAKE) --no-print-directory check-vt-mix CHECK_ODB=$(ECO_BUILD)/final/hor.odb
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_BUILD)/final/hor.v SCAN_BUILD=$(BUILD)/scan-eco
+
+define signoff_both
+	rc=0; \
+	signoff run signoff/hor.toml -j $(THREADS) $(1) || rc=1; \
+	signoff run signoff/hor_eco.toml -j $(THREADS) $(1) || rc=1; \
+	exit $$rc
+endef
+
+signoff: $(BASE_CHECKS) $(ECO_CHECKS)
+	$(call signoff_both,$(SIGNOFF_ARGS))
+
+# Release 1.0: the same builds and checks, both revisions judged against the
+# release bars, with nothing open.
+release: $(BASE_CHECKS) $(ECO_CHECKS)
+	$(call signoff_both,--release $(SIGNOFF_ARGS))
 
 clean:
 	rm -rf $(BUILD)/*

@@ -2,12 +2,15 @@
 # views.tcl    Hand-off views: Liberty, LEF, netlist, SPEF and SDC
 # ----------------------------------------------------------------
 
-# Run once for each corner, HOR_CORNER=slow then HOR_CORNER=fast. With two
+# Run once for each corner, HOR_CORNER=slow, then typ, then fast. With two
 # corners in one session the fast view takes the slow clock-to-output, which
 # hides hold misses at the parent, so each session loads one corner only.
 
 source flow/settings.tcl
 source flow/rvt.tcl
+
+# The flow itself times SS and FF only; the typical view is for the parent.
+dict set corner_tag typ TT
 
 set corner $::env(HOR_CORNER)
 set out    $build/views

@@ -1,0 +1,152 @@
+# ----------------------------------------------------------------
+# route.tcl    Detailed route of the nets that the late change moved
+# ----------------------------------------------------------------
+
+# Run as HOR_ECO_STAGE=route on the pins step's database, and as
+# HOR_ECO_STAGE=hold on the hold step's, each of which leaves the nets to
+# route without wire and with new guides, listed in rerouted.txt.
+
+source flow/settings.tcl
+source eco/reports.tcl
+set threads [expr {[info exists ::env(HOR_THREADS)] ? $::env(HOR_THREADS) : 4}]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+
+set stage $::env(HOR_ECO_STAGE)
+set input $::env(HOR_ECO_INPUT)
+set out   $build/$stage
+file mkdir $out
+file delete $out/route.txt
+
+read_db $input/$design.odb
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------
+# Nets to route
+# ----------------------------------------------------------------
+
+set channel [open $input/rerouted.txt]
+set rerouted [lsearch -all -inline -not [split [read $channel] \n] {}]
+close $channel
+
+# A net without wire or guides stops the step here and not in the
+# detailed router's first pass.
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL" && [$net getName] ni $rerouted} {
+        error "net [$net getName] has lost its wire"
+    }
+    if {![llength [$net getGuides]]} {
+        error "net [$net getName] has no route guides"
+    }
+}
+
+set snapshot [wire_snapshot]
+
+# ----------------------------------------------------------------
+# Clock spacing rule
+# ----------------------------------------------------------------
+
+# The router holds the clock nets to the double spacing of their CTS rule,
+# which the routed design misses at a few hundred places near clock pins
+# and rails although its own route reported them clean. In its first passes
+# it may not move a routed net, and a later pass that does stops on a pin
+# whose access points lie outside its window (DRT-1231). The rule is lifted
+# for this route, which then holds those nets to the LEF spacing as sign-off
+# does, and put back afterwards with each net's own wire.
+set rules {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} continue
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    dict set rules $net [list $rule $copy]
+    $net setNonDefaultRule NULL
+}
+
+# ----------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------
+
+# A step that added nothing leaves the router out.
+set start [clock seconds]
+if {[llength $rerouted]} {
+    wait_for_memory 24
+    set_thread_count $threads
+    detailed_route \
+        -output_drc           $out/drc.rpt \
+        -drc_report_iter_step 10 \
+        -verbose 1
+}
+set minutes [expr {([clock seconds] - $start) / 60.0}]
+
+dict for {net kept} $rules {
+    lassign $kept rule copy
+    $net setNonDefaultRule $rule
+    if {[wire_geometry [$net getWire]] eq [wire_geometry $copy]} {
+        $copy attach $net
+    }
+}
+
+# ----------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------
+
+# The clock tree stays as routed: a clock net whose wire the router changed
+# stops the step.
+lassign [changed_wires $snapshot] clock_changed signal_changed
+set channel [open $out/changed_nets.txt w]
+foreach name $clock_changed { puts $channel "clock $name" }
+foreach name $signal_changed {
+    puts $channel "[expr {$name in $rerouted ? "rerouted" : "neighbour"}] $name"
+}
+close $channel
+
+set markers [expr {[llength $rerouted] ? [detailed_route_num_drvs] : 0}]
+set open 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr open }
+}
+set neighbours 0
+foreach name $signal_changed {
+    if {$name ni $rerouted} { incr neighbours }
+}
+
+set summary [open $out/route.txt w]
+puts $summary [format "%-32s %10d" "nets routed"                [llength $rerouted]]
+puts $summary [format "%-32s %10d" "other signal nets changed"  $neighbours]
+puts $summary [format "%-32s %10d" "clock nets changed"         [llength $clock_changed]]
+puts $summary [format "%-32s %10d" "DRC markers"                $markers]
+puts $summary [format "%-32s %10d" "nets without wire"          $open]
+puts $summary [format "%-32s %10.1f" "detailed route (minutes)" $minutes]
+close $summary
+
+# A failed route keeps its database for a look at the markers.
+if {[llength $clock_changed] || $markers || $open} {
+    write_db $out/${design}_failed.odb
+}
+if {[llength $clock_changed]} {
+    error "[llength $clock_changed] clock nets were rerouted, listed in $out/changed_nets.txt"
+}
+if {$markers} {
+    error "$markers DRC markers after the detailed route"
+}
+if {$open} {
+    error "$open nets without a wire after the detailed route"
+}
+
+global_connect
+write_db $out/$design.odb
+
+# ----------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------
+
+# Extraction rewrites the wires in memory, so it follows the write.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/$design.spef
