@@ -1283,7 +1283,7 @@ Case                       Content
 =============
 
 The RTL was frozen at commit ``b9a0d1c`` and frozen again at commit
-``REFREEZE`` after the changes for the rate on uneven blocks. A later
+``11c0eec`` after the changes for the rate on uneven blocks. A later
 change to the RTL needs a reason from a report, a review finding or a
 failing test, and it is listed in this section with its commit and that
 reason. The changes since the first freeze are listed in the following
@@ -1292,25 +1292,25 @@ table.
 =========  =====================================  ===============================================
 Commit     Change                                 Reason
 =========  =====================================  ===============================================
-REFREEZE   grant of the block two ahead as the    the uneven-block bench run lost 12 cycles in
+11c0eec    grant of the block two ahead as the    the uneven-block bench run lost 12 cycles in
            end record enters (``hor_merge``),     64 hits for blocks alternating 7 and 1 records
            grant used by the lane in its arrival  and 5 for 6 and 2, because a channel took 5
            cycle (``hor_lane``), first column of  edges to refill and the walk of the next
            a boundary held in emission            boundary started 3 edges after the pop that
            (``hor_stitch``), section 3.3          allowed it
-REFREEZE   add and decision registers load        a bubble held in the pipeline while
+11c0eec    add and decision registers load        a bubble held in the pipeline while
            while empty behind a full skid         ``hit_ready`` was low left as an idle cycle
            register (``hor_merge``), section 4.5  once it rose
-REFREEZE   credit valid and grant held once for   with the grant used in its arrival cycle, the
+11c0eec    credit valid and grant held once for   with the grant used in its arrival cycle, the
            each lane (``hor_merge``,              grant bit fanned out to all lanes through six
            ``hor_lane``), section 8.4             buffers (445 ps), and placement gave -20.7 ps
                                                   at its global-route estimate
-REFREEZE   each vector SRAM holds one half of P   with boundary parts streamed at the link's full
+11c0eec    each vector SRAM holds one half of P   with boundary parts streamed at the link's full
            and of S, reads pass queued writes     rate, blocks alternating 7 and 1 ran at 0.846
            unless both entries would be held      hits per cycle, since the two beats of a
            (``hor_boundary``, ``hor_stitch``),    vector met the stitch read on one SRAM and
            sections 3.2 and 4.2                   ``bnd_ready`` fell 1.3 times a block
-REFREEZE   the free queue entry loads the         the input budget of ``bnd_valid`` left 3.2 ps
+11c0eec    the free queue entry loads the         the input budget of ``bnd_valid`` left 3.2 ps
            boundary pins in every cycle           at global route, since the beat's accept fanned
            (``hor_boundary``), section 4.2        out to 263 enables through three buffers
 =========  =====================================  ===============================================

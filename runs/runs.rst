@@ -25,6 +25,10 @@ Run   Commit     Stage reached             WNS (ps)  TNS (ps)    Hold (ps)  Over
 08    5381282    final                     +157.6    0           -4.1       0         0      15,650
 09    0ab0da4    final, sign-off (OPEN)    +153.6    0           -2.8       0         0      15,658
 09    c16f932    hold swap, sign-off PASS  +153.6    0           +5.0       0         0      15,658
+10    7680515    routed hold ECO, trial    \-        \-          +5.0       \-        0      \-
+11    8d74a0f    global route, trial       +97.4     0           +14.0      0         \-     \-
+12    11c0eec    placement (est.)          -20.7     \-          \-         0         \-     \-
+12    11c0eec    global route              +55.8     0           +12.1      0         \-     \-
 ====  =========  ========================  ========  ==========  =========  ========  =====  ===========
 
 Run 05 is the placement of the frozen RTL, the database from which the
@@ -33,6 +37,17 @@ clock tree and routing continue. Its global-route estimate gave +143.5 ps,
 core. Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``03_placement_closure.rst``, ``04_function_signoff.rst``,
 ``05_clock_tree.rst``, ``06_global_route.rst``,
-``07_first_routed_signoff.rst``, ``08_synthesis_names.rst`` and
-``09_signoff.rst``. From run 07 on, WNS and hold are the sign-off's where
+``07_first_routed_signoff.rst``, ``08_synthesis_names.rst``,
+``09_signoff.rst``, ``10_routed_hold_eco.rst``,
+``11_sram_early_clock.rst`` and ``12_uneven_rate.rst``. From run 07 on, WNS and hold are the sign-off's where
 it ran, else the final stage's, and hold is the worst of all corners.
+
+Run 10 repaired hold on run 07's routed database with new delay cells and
+rerouted only the nets it split; its code is the base of the late
+change's hold step. Run 11 joined the SRAM clocks early and was dropped at
+global route, since it removed 12.8% of the hold cells against the 50%
+it needed. Run 12 is the rate fix of the RTL: its first placement missed
+by 20.7 ps at the global-route estimate, through the grant bit fanned out
+to every lane, and the second, with a grant bit per lane, reached
++55.8 ps at global route after repair (commit 11c0eec, the RTL that is
+built from here on).

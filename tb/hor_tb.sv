@@ -1523,6 +1523,79 @@ module hor_tb;
     end
   endtask
 
+  // True when block n's held part is the only part missing from the
+  // boundary that needs it
+  function automatic bit held_part_last(int n, int part);
+    logic [3:0] others;
+    others = model.block_parts[n] | (4'b0001 << part);
+    if (part < 2) begin
+      return others == 4'hF && (n + 1 >= model.block_count
+                                || (model.next_desc > n + 1 && model.block_parts[n+1][3:2] == 2'b11));
+    end
+    return others[3:2] == 2'b11 && model.block_parts[n-1][1:0] == 2'b11;
+  endfunction
+
+  // Each block's held part is sent 24 cycles after the rest of its
+  // boundary, once the blocks before that boundary have retired, so
+  // that the stitch waits for nothing else. The stale words differ from
+  // the part in every slot. The boundary's block has no hit before that
+  // part, and a stale word read in its place gives wrong straddle hits.
+  task automatic part_late(int part);
+    int first;
+    int b;
+    model.plan_stale_vectors();
+    wait_drain(6000, "stale vectors");
+    first = model.plan_part_late(part);
+    for (int n = first; n <= first + SLOTS; n++) begin
+      longint start;
+      b     = part < 2 ? n + 1 : n;
+      start = model.cycle;
+      while (!(held_part_last(n, part) && model.block_done(b - 1))) begin
+        step(start, 4000, $sformatf("part %0d late: block %0d short of that part alone", part, n));
+      end
+      wait_core(24);
+      if (b < model.block_count && model.block_hits_left[b] != model.block_expect_count[b]) begin
+        fail($sformatf("part %0d late: block %0d emitted a hit before part %0d of block %0d was sent",
+                       part, b, part, n));
+      end
+      model.part_release[4*n + part] = model.cycle;
+    end
+    wait_drain(6000, $sformatf("part %0d late", part));
+  endtask
+
+  // N's records arrive one per cycle with the decision waiting for
+  // each, N+1 needs one cycle, and N+2 waits on lane with all its
+  // records. The channel grants lane as N's end record enters, and the
+  // hits of N, N+1 and N+2 leave with no idle cycle (Rombowline-HOR
+  // interface specification, section 3.5).
+  task automatic refill_at_decision(int lane, int parity);
+    int     n;
+    int     hits;
+    longint start;
+    longint first;
+    longint last;
+    if (model.block_count % 2 != parity) begin
+      model.plan_one_lane_blocks((lane + 3) % LANES, 1, 4);
+    end
+    n = model.plan_refill(lane, (lane + 5) % LANES, (lane + 9) % LANES);
+    start = model.cycle;
+    while (!(model.block_done(n - 1) && model.next_desc > n + 2 && model.block_parts[n][3:2] == 2'b11
+             && model.block_parts[n+1] == 4'hF && model.block_parts[n+2] == 4'hF
+             && model.block_records_sent[n+2] == model.block_record_count[n+2])) begin
+      step(start, 4000, $sformatf("refill from lane %0d: blocks %0d and %0d taken", lane, n + 1, n + 2));
+    end
+    wait_core(30);
+    model.release_records(n, 1);
+    wait_block_done(n + 2, 4000, $sformatf("refill from lane %0d", lane));
+    first = model.expect_cycle[model.block_expect_first[n]];
+    last  = model.expect_cycle[model.block_expect_first[n+2] + model.block_expect_count[n+2] - 1];
+    hits  = model.block_expect_first[n+2] + model.block_expect_count[n+2] - model.block_expect_first[n];
+    if (last - first + 1 != hits) begin
+      fail($sformatf("refill from lane %0d, channel %0d: %0d hits of blocks %0d to %0d took %0d cycles",
+                     lane, parity, hits, n, n + 2, last - first + 1));
+    end
+  endtask
+
   task automatic test_ordering();
     logic [255:0] lengths;
     int first_block;
@@ -1681,6 +1754,18 @@ module hor_tb;
     model.part_release[4*a + 0] = model.cycle;
     model.part_release[4*a + 1] = model.cycle;
     wait_drain(8000, "case (iii)");
+
+    // Each part in turn the last of its boundary, in every slot
+    for (i = 0; i < 4; i++) begin
+      part_late(i);
+    end
+
+    // Refill of each channel from each lane
+    model.force_hit_ready(1'b1);
+    for (i = 0; i < 2 * LANES; i++) begin
+      refill_at_decision(i / 2, i % 2);
+    end
+    wait_drain(4000, "refill");
     check_counters("ordering");
 
     // R15: the first block after a core reset is the first of a file

@@ -1593,6 +1593,41 @@ package hor_tb_pkg;
       return a;
     endfunction
 
+    // One part of each of 33 blocks held, so that every slot has a
+    // boundary waiting for it
+    function int plan_part_late(int part);
+      int first;
+      first = block_count;
+      for (int i = 0; i <= SLOTS; i++) begin
+        int n;
+        n = directed_block((5 * i + 3) % LANES, 64, 1'b0, '{2, 40});
+        block_suffix[n] = random_vector(200);
+        block_prefix[n] = random_vector(200);
+        part_release[4*n + part] = HOLD;
+        close_block(n);
+      end
+      return first;
+    endfunction
+
+    // N on stream_lane with its records held, N+1 the first of a file
+    // with one record, and N+2 on lane with eight
+    function int plan_refill(int lane, int stream_lane, int single_lane);
+      int n;
+      n = plan_block(stream_lane, 200, 1'b0, 42'h0);
+      add_random_records(n, 8, 0);
+      for (int r = block_record_first[n]; r < record_count; r++) begin
+        record_release[r] = HOLD;
+      end
+      close_block(n);
+      void'(plan_block(single_lane, 200, 1'b1, random_offset42()));
+      add_random_records(n + 1, 1, 0);
+      close_block(n + 1);
+      void'(plan_block(lane, 200, 1'b0, 42'h0));
+      add_random_records(n + 2, 8, 0);
+      close_block(n + 2);
+      return n;
+    endfunction
+
     // (iii): N ends a file, N+1 starts the next, P(N) is held
     function int plan_case_iii();
       int a;
