@@ -26,6 +26,21 @@ Clock         Functional   Scan shift   Pin         Relation
               400 MHz                               and frequency ratio
 ============  ===========  ===========  ==========  ========================================
 
+The insertion delay from each clock pin to the mean of its port
+registers is given in the following table, in picoseconds, from the
+routed base revision (run 13). The late change keeps the clock tree as
+routed, so its figures are the same.
+
+============  ======  =======  ======
+Clock         SS      TT       FF
+============  ======  =======  ======
+``core_clk``  395.9   290.4    231.2
+``hclk``      92.9    67.8     53.3
+============  ======  =======  ======
+
+The port registers of ``core_clk`` lie within 25.2 ps of that mean and
+those of ``hclk`` within 2.3 ps, at every corner.
+
 Both clocks must run while either reset is asserted. Only the register
 bridge crosses between them, inside the block, so the parent needs no
 relation between the two clocks. The port budgets of section 5 are
@@ -91,9 +106,28 @@ east   hit link                                         66     M4, M6    y 112.4
 =====  ===============================================  =====  ========  ==============================
 
 The record pins of lane k are ``rec_valid[k]``, ``rec_ready[k]`` and
-``rec_data`` bits 64k to 64k+63, in that order. The hit pins lie on the
-east edge just below the notch, 2 to 12 um below the level of the notch
-floor.
+``rec_data`` bits 64k to 64k+63, in that order. In the base revision the
+hit pins lie on the east edge just below the notch, 2 to 12 um below the
+level of the notch floor.
+
+In the late-change revision the 66 hit pins move to the notch floor, and
+every other pin stays where the table above puts it. The following table
+gives the hit pins of both revisions.
+
+==============  ===============================  =====  ======  ================================
+Revision        Edge                             Pins   Layer   Span
+==============  ===============================  =====  ======  ================================
+base            east, below the notch            66     M4, M6  y 112.48 down to 102.48
+late change     notch floor (y 115.02, facing    66     M5      x 162.78 to 176.60, one pin on
+                north into the notch)                           every fourth M5 track, clear of
+                                                                the M5 supply straps
+==============  ===============================  =====  ======  ================================
+
+On the notch floor the pins follow the x order of the hit output
+registers behind them, so the pin order is not the bit order. The
+late-change revision's hand-off LEF lists each pin's place. Each pin is
+0.024 um wide and 0.084 um long, and its top edge lies on the notch floor,
+so the parent reaches it from the notch on M5 or from above.
 
 4 Late change
 =============
@@ -106,7 +140,7 @@ hit output delay. The revision awaits its owner's approval after netlist
 freeze, so both revisions of the block are delivered.
 
 The late change is made by a script on the frozen routed database of the
-base revision. The clock tree stays as routed, with its buffers, clock
+base revision (the ``eco`` steps of the build). The clock tree stays as routed, with its buffers, clock
 gates and their placement, and the macros stay in place. Data cells may
 be added, resized or moved, up to 3% of the instances, and any flip-flop
 added joins an existing clock leaf and scan chain. The RTL is unchanged,
@@ -169,7 +203,8 @@ View          Contents
 GDS           layout of the block
 LEF           abstract with the L-shaped outline, the pins, the M7 supply
               straps and obstructions over the L on M1 to M7
-Liberty       timing model of the ports at the slow and fast corners
+Liberty       timing model of the ports at the slow, typical and fast
+              corners, each written with that corner's views alone loaded
 netlist       gate-level Verilog, with the scan chains stitched
 SPEF          parasitics of the routed block
 SDC           constraints of the functional and scan shift modes
@@ -206,10 +241,15 @@ two reset synchronizers.
 8 Power and IR drop
 ===================
 
-The supply pins are the block's M7 straps, and the parent's M8 straps
-connect to them. For the block's own static IR analysis the sources are
+The supply pins are the block's M7 straps, VDD and VSS, the same in
+both revisions, and the parent's M8 straps connect to them. The VDD
+straps lie at x 4.136 um and every 10.8 um up to 166.136 um, and the VSS
+straps at x 3.080 um and every 10.8 um up to 175.880 um. Under the notch
+the straps stop at its floor. For the block's own static IR analysis the sources are
 points on the M7 straps where the parent's M8 straps cross them, not the
-whole straps. The SRAMs draw the powers given in the Rombowline-HOR block
+whole straps: y 10.8, 32.4, 54.0, 75.6 and 97.2 um on every strap, and
+also 118.8, 140.4 and 162.0 um on the straps west of the notch, 21.6 um
+apart. The same points serve both revisions. The SRAMs draw the powers given in the Rombowline-HOR block
 specification, section 7.
 
 The block's own static drop, from those points to every cell and macro,

@@ -65,8 +65,11 @@ proc centre_x {inst} {
     return [expr {([$box xMin] + [$box xMax]) / 2.0}]
 }
 
+# A port's first cell is its buffer, or a hold delay cell that the flow
+# put ahead of the buffer of an input.
 proc is_buffer {inst} {
-    return [string match BUF* [[$inst getMaster] getName]]
+    set master [[$inst getMaster] getName]
+    return [expr {[string match BUF* $master] || [string match HB* $master]}]
 }
 
 proc driver_of {net} {

@@ -86,12 +86,15 @@ $(FLOW_BUILD)/final/hor.gds: $(FLOW_BUILD)/gds/inputs.sha
 	$(FLOW_ENV) tclsh flow/gds.tcl || { tail -20 $(FLOW_BUILD)/gds/stream.log; exit 1; }
 
 # One session for each corner, the slow one first, which also writes the
-# views that do not depend on the corner.
+# views that do not depend on the corner. The netlist and SPEF are copied
+# with their dates, so every view is touched afterwards, or make would
+# write the views again at each call.
 $(VIEWS) &: $(FLOW_BUILD)/views/inputs.sha
 	for corner in slow typ fast; do \
 	    $(FLOW_ENV) HOR_CORNER=$$corner openroad -no_splash -exit flow/views.tcl > $(FLOW_BUILD)/views/views_$$corner.log 2>&1 \
 	        || { tail -40 $(FLOW_BUILD)/views/views_$$corner.log; exit 1; }; \
 	done
+	touch $(VIEWS)
 
 final-picture: $(FLOW_BUILD)/final/hor.png
 

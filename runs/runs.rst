@@ -29,6 +29,7 @@ Run   Commit     Stage reached             WNS (ps)  TNS (ps)    Hold (ps)  Over
 11    8d74a0f    global route, trial       +97.4     0           +14.0      0         \-     \-
 12    11c0eec    placement (est.)          -20.7     \-          \-         0         \-     \-
 12    11c0eec    global route              +55.8     0           +12.1      0         \-     \-
+13    11c0eec    final, sign-off PASS      +114.4    0           +6.0       0         0      15,737
 ====  =========  ========================  ========  ==========  =========  ========  =====  ===========
 
 Run 05 is the placement of the frozen RTL, the database from which the
@@ -39,7 +40,8 @@ core. Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``05_clock_tree.rst``, ``06_global_route.rst``,
 ``07_first_routed_signoff.rst``, ``08_synthesis_names.rst``,
 ``09_signoff.rst``, ``10_routed_hold_eco.rst``,
-``11_sram_early_clock.rst`` and ``12_uneven_rate.rst``. From run 07 on, WNS and hold are the sign-off's where
+``11_sram_early_clock.rst``, ``12_uneven_rate.rst`` and
+``13_signoff.rst``. From run 07 on, WNS and hold are the sign-off's where
 it ran, else the final stage's, and hold is the worst of all corners.
 
 Run 10 repaired hold on run 07's routed database with new delay cells and
@@ -51,3 +53,6 @@ by 20.7 ps at the global-route estimate, through the grant bit fanned out
 to every lane, and the second, with a grant bit per lane, reached
 +55.8 ps at global route after repair (commit 11c0eec, the RTL that is
 built from here on).
+
+Run 13 is the sign-off of the refrozen RTL, built from an empty build
+folder; its area is the cell and macro area (8,063 and 7,675 um2).

@@ -1,17 +1,18 @@
 name,figure,value
 hor,bench_cycles,16220
 hor,bench_hit_rate,0.9991
+hor,bench_hit_rate_uneven,1
 hor,bench_record_latency,7
-hor,cell_area_um2,7804.67
+hor,cell_area_um2,8062.84
 hor,core_area_um2,30611
 hor,die_area_um2,31371.5
 hor,excepted_endpoints,2236
 hor,exceptions,11
-hor,hold_slack_ns,0.005039
+hor,hold_slack_ns,0.006048
 hor,max_delays_ns,1.176
 hor,period_ns,1.176
-hor,power_mw,130.307
-hor,setup_slack_ns,0.153569
-hor,synth_cells,46040
-hor,timed_endpoints,38877
-hor,wire_length_um,426023
+hor,power_mw,130.537
+hor,setup_slack_ns,0.114429
+hor,synth_cells,46866
+hor,timed_endpoints,39088
+hor,wire_length_um,420266

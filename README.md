@@ -10,14 +10,12 @@ an L-shaped outline.
 
 ![Routed layout](runs/routed.png)
 
-The sign-off command passes: `make signoff` on commit c16f932 reached GDS
-and the hand-off views and ended with `SIGNOFF PASS hor: 28 passed`
-(run 09). Every stage it used was built from an empty build folder on
-this machine and rebuilt wherever its inputs' content changed. The design is still not fully signed off, because
-one of the project's own runs misses: blocks of very uneven size fall
-below one hit per cycle (`make rate-uneven`). That miss and one surviving
-mutant are listed in `signoff/pending`. The RTL is frozen at commit
-b9a0d1c.
+The base revision is signed off: on the RTL refrozen at commit
+11c0eec, every stage was built by make from an empty build folder, and
+`signoff run signoff/hor.toml` ended with `SIGNOFF PASS hor: 28 passed`
+(run 13, bench of commit 1ddd83f, recorded in `runs/signoff.csv`). The
+late-change revision (`hor_eco`) is built by the `eco` steps on that
+base; its state is given under Status.
 
 ## Targets and results
 
@@ -26,25 +24,27 @@ run records are in `runs/`. Figures on paths through the SRAMs rest on the
 kit's typical-only SRAM timing views and are estimates, as are power and
 IR drop, which take the SRAMs' power from the specification.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured, base revision | Run, commit |
 |---|---|---|---|
-| core_clk setup, func, SS | 1.176 ns, 35 ps uncertainty, 5% OCV | +153.6 ps (TT +299.3, FF +347.7) | run 09, c16f932 |
-| Hold, func and shift, SS, TT and FF | 8 ps uncertainty | +8.5 ps SS, +12.7 ps TT, +5.0 ps FF, both modes | run 09, c16f932 |
-| Setup, shift, SS | 10 ns | +392.4 ps | run 09, c16f932 |
-| Port-register skew | sign-off's limit (58.8 ps on core_clk) | 23.5 ps core_clk, 2.0 ps hclk | run 09, c16f932 |
-| Clock slew at TT | 60 ps | 59.1 ps | run 09, c16f932 |
-| Slew and capacitance | Liberty and SDC | no pin over; worst slew 0.290 ns of 0.32 ns | run 09, c16f932 |
-| Static IR drop | at most 3% per rail | 2.10% VDD, 1.45% VSS (estimate) | run 09, c16f932 |
-| DRC, LVS, routing | none beyond a stock block's | 0 router markers, 0 DRC beyond the stock rules, LVS and routing clean | run 09, c16f932 |
-| Routing layers | M1 to M7 | nothing above M7 | run 09, c16f932 |
-| Cells | about 48,000 planned | 46,059 synthesized, 58,274 after routing, taps and fill left out | run 09, c16f932 |
-| Starting utilization | 52% of the L-shaped core | 51.6% at the floorplan, 55.6% placed | run 09, 003e3bf |
-| SLVT share | at most 28% of cells | 0.72% (`check-vt-mix`) | run 09, c16f932 |
-| Power, workload at TT | none given | 130.3 mW, 121.0 mW of it in the SRAMs (estimate) | run 09, c16f932 |
-| Hit rate | at least 0.99 hits per cycle | 0.9991 (bench `workload`) | run 09, c16f932 |
-| Record latency | at most 8 edges | 7 | run 09, c16f932 |
-| Line and branch coverage | 90% each | 100%, 100% | run 09, c16f932 |
-| Mutants | 85% of all, 70% of control | 29 of 30, 20 of 20 | run 09, c16f932 |
+| core_clk setup, func, SS | 1.176 ns, 35 ps uncertainty, 5% OCV | +114.4 ps (TT +318.4, FF +390.7) | run 13, 11c0eec |
+| Hold, func and shift, SS, TT and FF | 8 ps uncertainty | +14.9 ps SS, +13.2 ps TT, +6.0 ps FF | run 13, 11c0eec |
+| Setup, shift, SS | 10 ns | +310.5 ps | run 13, 11c0eec |
+| Port-register skew | sign-off's limit (58.8 ps on core_clk); own aim 30 ps | 25.2 ps core_clk, 2.2 ps hclk | run 13, 11c0eec |
+| Clock slew at TT | 60 ps; tree built to 45 ps | 37.8 ps | run 13, 11c0eec |
+| Slew and capacitance | Liberty and SDC | no pin over; worst slew 0.282 ns of 0.32 ns | run 13, 11c0eec |
+| Static IR drop | at most 3% per rail | 2.10% VDD, 1.45% VSS (estimate) | run 13, 11c0eec |
+| DRC, LVS, routing | none beyond a stock block's | 0 router markers, 0 DRC beyond the stock rules, LVS and routing clean | run 13, 11c0eec |
+| Routing layers | M1 to M7 | nothing above M7 | run 13, 11c0eec |
+| Die area | at most 31,372 um2 | 31,371 um2 (side 177.12 um) | run 13, 11c0eec |
+| Cells | about 48,000 planned | 46,866 synthesized, 59,310 after routing (6,785 of them hold delay cells), taps and fill left out | run 13, 11c0eec |
+| Utilization | 52% of the L-shaped core at the floorplan | 52.1% at the floorplan, 56.7% placed, 52.0% of the core at sign-off | run 13, 11c0eec |
+| SLVT share | at most 28% of cells | 0.67% (`check-vt-mix`) | run 13, 11c0eec |
+| Power, workload at TT | none given | 130.5 mW, 121.0 mW of it in the SRAMs (estimate) | run 13, 11c0eec |
+| Hit rate | at least 0.99 hits per cycle | 0.9991 (bench `workload`) | run 13, 11c0eec |
+| Hit rate on uneven blocks | at least 0.99 | 1.0000 (bench `uneven`) | run 13, 11c0eec |
+| Record latency | at most 8 edges | 7 | run 13, 11c0eec |
+| Line and branch coverage | 90% each | 100%, 100% | run 13, 11c0eec |
+| Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 | run 13, 1ddd83f |
 
 ## Status
 
@@ -52,29 +52,23 @@ IR drop, which take the SRAMs' power from the specification.
 |---|---|
 | Specification, interface, integration notes, review table | written in `doc/` |
 | Ordering models | both clean within five minutes (`make model`), five faulty variants with traces in `model/counterexamples/` |
-| RTL | frozen at b9a0d1c |
-| Testbench | 8 runs in about 2 s, all pass; a ninth run (`make rate-uneven`) keeps a known rate miss in view |
+| RTL | refrozen at 11c0eec (first frozen at b9a0d1c); the changes and their reasons are in the specification, section 12 |
+| Testbench | 12 runs in about 5 s, all pass |
 | Function sign-off (lock, design, bench, coverage, mutants, gatesim) | passes |
-| Flow | every stage from synthesis to GDS and views runs on the frozen RTL from `make signoff` |
-| Full sign-off | SIGNOFF PASS, 28 checks (run 09, c16f932) |
-| Late change (ECO) | not started |
+| Base revision | SIGNOFF PASS, 28 checks (run 13) |
+| Late change (`hor_eco`) | ECO steps written and running on the run-13 base; not yet signed off |
 
-The open items are listed in `signoff/pending`:
+Nothing is listed in `signoff/pending`. Open, but not a miss of a check:
 
-- `rate_uneven_blocks`: blocks alternating 7 and 1 records give 12 idle
-  cycles in 64 hits, and 6 and 2 give 5, against one hit per cycle for
-  blocks averaging 4 hits. `make rate-uneven` shows it; it is kept out of
-  the sign-off's bench runs because a failing run there would stop the
-  mutant check.
-- `mutant_port_reset`: the port reset synchronizer's first stage stuck at
-  1 survives, because the specification lets the port copy release one
-  edge apart from the core copy and no port-level test in functional mode
-  can see it.
-
-Also open, but not a miss of a check: the clock-tree step that gives a
-late port register a buffer of its own foresees its new arrival badly
-(2.7 ps gained against 18 ps foreseen, run 08), and the clock slew at TT
-lies within 1 ps of its limit.
+- The clock-tree step that balances port registers foresees a move of a
+  small group badly: the four reset-synchronizer flip-flops were left
+  35 ps late on the clock-tree estimate, since moving them up the tree
+  put them 45 ps early. The routed design has them within 25.2 ps.
+- The late change's detailed route needs the clock nets' spacing rule
+  lifted (see run 10); why the routed database, read again by the router,
+  showed 460 clock spacing faults in run 10 is not established (run 14).
+- `make ci` took 21 min 47 s on this machine with a flow running beside
+  it, against the aim of about 20.
 
 ## Own checks
 
@@ -88,7 +82,10 @@ fail on a broken input in its `-fails` target.
 | No control output unknown after reset, four-state, Icarus | `xprop` | no reset applied |
 | SLVT share of the cells | `check-vt-mix` | 35% of the cells swapped to SLVT |
 | Floorplan and scan rules of the placed design (utilization of the L, notch, pin sides, macro orientation, chains, layers) | `check-floorplan` | a turned macro, a moved pin, a cell in the notch |
-| Hand-off LEF leaves the notch and its floor pins free | `lef-notch-test` | a LEF whose obstruction covers the notch |
+| Hand-off LEF leaves the notch and its floor pins free | `lef-notch-test`, `eco-lef-notch-test` | a LEF whose obstruction covers the notch |
+| Port reset synchronizer mutant drives the ports as the design does, formal (SymbiYosys) | `port-reset-mutant` | `test_mode` changing outside reset, the second stage stuck at 1 |
+| Macros keep place and orientation in the late change | `compare-macros` | a copy with one macro moved by a site |
+| Clock nets' wires unchanged in the late change | `compare-clock-wires` | a copy with one clock wire lengthened |
 | HITS snapshot across a carry of bit 32, formal (SymbiYosys) | `hits-carry` | a live high word, a dropped carry |
 
 Skew and insertion delay at the port registers are measured by the
@@ -108,9 +105,12 @@ the reference model's tests, the HITS proof and its failing cases, the
 function sign-off (lock, design, bench, coverage, mutants), and the flow
 through placement with the floorplan check and the early sign-off.
 `make model` runs the ordering models (outside CI). The stages run one by
-one as `make synth floorplan pdn place cts grt drt swap final gds views`, and
-`make signoff` builds everything from a clean checkout and runs the full
-sign-off with the own checks (about two hours on 8 threads).
+one as `make synth floorplan pdn place cts grt drt swap final gds views`,
+and the late change's as `make eco` (from the base's final database, with
+its own GDS and views under `build/eco`). `make signoff` builds both
+revisions from a clean checkout, runs the own checks of each and then
+`signoff run` on `signoff/hor.toml` and `signoff/hor_eco.toml` (about four
+hours on 8 threads); `make release` does the same with `--release`.
 
 ## Tools
 
