@@ -89,9 +89,11 @@ signoff: $(BASE_CHECKS) $(ECO_CHECKS)
 	$(call signoff_both,$(SIGNOFF_ARGS))
 
 # Release 1.0: the same builds and checks, both revisions judged against the
-# release bars, with nothing open.
+# release bars, with nothing open. A release run compares its figures with
+# runs/signoff.csv and cannot record them: make signoff SIGNOFF_ARGS=--record
+# writes the record first.
 release: $(BASE_CHECKS) $(ECO_CHECKS)
-	$(call signoff_both,--release $(SIGNOFF_ARGS))
+	$(call signoff_both,--release)
 
 clean:
 	rm -rf $(BUILD)/*

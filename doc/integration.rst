@@ -148,6 +148,26 @@ the 8-edge record latency holds, and the result is proved equivalent to
 the frozen RTL. The hit output register sits by the east edge just below
 the notch, so the new pins are a short reach from it.
 
+The two revisions differ only as the following table lists. Everything
+else, the other 1,511 pins, the clock network, the macros, the supply
+straps, the scan chains and the logic, is the same in both.
+
+==================================  ============================  ==============================
+Item                                Base revision                 Late change
+==================================  ============================  ==============================
+Hit link pins (66)                  east edge, M4 and M6          notch floor, M5 (section 3)
+``desc_valid``, ``desc_data`` input 494 ps                        588 ps
+budget
+``hit_valid``, ``hit_data`` output  470 ps                        612 ps
+budget
+Hit port buffers (66)               by the east edge              moved under the new pins
+Decap and fill cells                as placed                     27 decap and 12 fill cells
+                                                                  removed to make room
+Hand-off views                      ``build/flow/views``          ``build/eco/views``
+                                    (``make views``)              (``make eco``)
+==================================  ============================  ==============================
+
+
 5 Port budgets
 ==============
 

@@ -46,6 +46,25 @@ IR drop, which take the SRAMs' power from the specification.
 | Line and branch coverage | 90% each | 100%, 100% | run 13, 11c0eec |
 | Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 | run 13, 1ddd83f |
 
+## Late change (`hor_eco`)
+
+The second revision moves the hit link's 66 pins from the east edge to
+the notch floor (M5, x 162.78 to 176.60 um) and tightens the descriptor
+input budget to 588 ps and the hit output budget to 612 ps. It is made
+by `make eco` on the base's final database (run 14).
+
+| Target | Limit | Measured, late change | Run, commit |
+|---|---|---|---|
+| Instances changed | at most 3% of placed cells | 66 moved of 59,329 (0.11%); 27 decap and 12 fill removed, 225 fill added | run 14, 5720c3a |
+| Clock network | unchanged | 0 of 1,349 clock nets and 0 of 1,347 clock cells differ; every clock wire unchanged (`compare-clock-wires`) | run 14, 5720c3a |
+| Macros | unchanged | 19 of 19 in place and orientation (`compare-macros`) | run 14, 5720c3a |
+| Descriptor inputs at 588 ps, SS | met | +272.8 ps setup, +25.8 ps hold at FF | run 14, 5720c3a |
+| Hit outputs at 612 ps, SS | met | +134.5 ps setup (+123.1 before the ECO), +56.9 ps hold at FF | run 14, 5720c3a |
+| Setup and hold, whole design | as the base | +114.4 ps SS setup, +6.0 ps FF hold | run 14, 5720c3a |
+| Record latency | at most 8 edges | 7; no flip-flop added, logic proved equal to the frozen netlist | run 14, 5720c3a |
+
+ECO_SIGNOFF
+
 ## Status
 
 | Item | State |
