@@ -112,6 +112,56 @@ the ECO database equal to the frozen synthesized netlist, and its frozen
 FF with the new budgets, so each stage takes one edge and the count, and
 the bound, are unchanged.
 
+Sign-off
+========
+
+``signoff run signoff/hor_eco.toml -j 6 --record`` (commit 5720c3a for
+the ECO steps) printed the following lines (notes left out). Its frozen
+check compared the ECO database with the base's final database and found
+0 changes in each kept item: ``ports``, ``logic``, ``clock_tree`` (the
+clock cells, their places and sinks) and ``outline``. Its figure
+``eco_changed_pct`` is 0.111 (at most 3).
+
+.. code-block:: text
+
+    signoff 1.6d: hor_eco (block, asap7); logs in /var/cache/hor-build/signoff/hor_eco
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 58 s
+    PASS  size         2 of 2 items passed, 74 s
+    PASS  structure    7 of 7 items passed, 91 s
+    PASS  design       14 of 14 items passed, 117 s
+    PASS  grid         7 of 7 items passed, 170 s
+    PASS  frozen       4 of 4 items passed, 324 s
+    PASS  electrical   13 of 13 items passed, 344 s
+    PASS  parasitics   3 of 3 items passed, 344 s
+    PASS  equiv        6 of 6 items passed, 344 s
+    PASS  corners      11 of 11 items passed, 349 s
+    PASS  slack        39 of 39 items passed, 351 s
+    PASS  crossings    6 of 6 items passed, 384 s
+    PASS  lvs          7 of 7 items passed, 524 s
+    PASS  coverage     3 of 3 items passed, 757 s
+    PASS  power        4 of 4 items passed, 1079 s
+    PASS  routing      6 of 6 items passed, 1125 s
+    PASS  bench        16 of 16 items passed, 1426 s
+    PASS  rtl          7 of 7 items passed, 1613 s
+    PASS  macros       15 of 15 items passed, 1660 s
+    PASS  ir           2 of 2 items passed, 1939 s
+    PASS  gatesim      24 of 24 items passed, 2067 s
+    PASS  drc          3 of 3 items passed, 2376 s
+    PASS  exceptions   3 of 3 items passed, 2429 s
+    PASS  constrained  19 of 19 items passed, 2431 s
+    PASS  clocks       16 of 16 items passed, 2431 s
+    PASS  sdc          23 of 23 items passed, 2434 s
+    PASS  mutants      2 of 2 items passed, 2446 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    figures: bench_hit_rate=0.9991 bench_cycles=16220 bench_record_latency=7 bench_hit_rate_uneven=1 synth_cells=46866 die_area_um2=31371 core_area_um2=30611 cell_area_um2=8062.8 wire_length_um=4.209e+05 power_mw=130.54 period_ns=1.176 setup_slack_ns=0.11443 hold_slack_ns=0.006047 timed_endpoints=39088 exceptions=11 excepted_endpoints=2236 max_delays_ns=1.176 eco_changed_pct=0.11128
+    SIGNOFF PASS hor_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
 Clock spacing faults of a routed database read again
 ====================================================
 

@@ -30,6 +30,7 @@ Run   Commit     Stage reached             WNS (ps)  TNS (ps)    Hold (ps)  Over
 12    11c0eec    placement (est.)          -20.7     \-          \-         0         \-     \-
 12    11c0eec    global route              +55.8     0           +12.1      0         \-     \-
 13    11c0eec    final, sign-off PASS      +114.4    0           +6.0       0         0      15,737
+14    5720c3a    late change, sign-off     +114.4    0           +6.0       0         0      15,737
 ====  =========  ========================  ========  ==========  =========  ========  =====  ===========
 
 Run 05 is the placement of the frozen RTL, the database from which the
@@ -40,8 +41,8 @@ core. Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``05_clock_tree.rst``, ``06_global_route.rst``,
 ``07_first_routed_signoff.rst``, ``08_synthesis_names.rst``,
 ``09_signoff.rst``, ``10_routed_hold_eco.rst``,
-``11_sram_early_clock.rst``, ``12_uneven_rate.rst`` and
-``13_signoff.rst``. From run 07 on, WNS and hold are the sign-off's where
+``11_sram_early_clock.rst``, ``12_uneven_rate.rst``,
+``13_signoff.rst`` and ``14_late_change.rst``. From run 07 on, WNS and hold are the sign-off's where
 it ran, else the final stage's, and hold is the worst of all corners.
 
 Run 10 repaired hold on run 07's routed database with new delay cells and
@@ -56,3 +57,5 @@ built from here on).
 
 Run 13 is the sign-off of the refrozen RTL, built from an empty build
 folder; its area is the cell and macro area (8,063 and 7,675 um2).
+Run 14 is the late change made by ECO on run 13's database and signed off
+as ``hor_eco`` (PASS).

@@ -63,7 +63,12 @@ by `make eco` on the base's final database (run 14).
 | Setup and hold, whole design | as the base | +114.4 ps SS setup, +6.0 ps FF hold | run 14, 5720c3a |
 | Record latency | at most 8 edges | 7; no flip-flop added, logic proved equal to the frozen netlist | run 14, 5720c3a |
 
-ECO_SIGNOFF
+`signoff run signoff/hor_eco.toml` ended with `SIGNOFF PASS hor_eco: 29
+passed` (run 14, recorded), with the frozen check's `ports`, `logic`,
+`clock_tree` and `outline` at 0 changes and `eco_changed_pct` at 0.111.
+The views of both revisions are built (`build/flow/views`,
+`build/eco/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF,
+SDC), and the LEF notch test passes on both.
 
 ## Status
 
@@ -75,7 +80,7 @@ ECO_SIGNOFF
 | Testbench | 12 runs in about 5 s, all pass |
 | Function sign-off (lock, design, bench, coverage, mutants, gatesim) | passes |
 | Base revision | SIGNOFF PASS, 28 checks (run 13) |
-| Late change (`hor_eco`) | ECO steps written and running on the run-13 base; not yet signed off |
+| Late change (`hor_eco`) | SIGNOFF PASS, 29 checks (run 14) |
 
 Nothing is listed in `signoff/pending`. Open, but not a miss of a check:
 
