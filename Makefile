@@ -78,10 +78,22 @@ eco-checks: eco
 	$(MAKE) --no-print-directory check-vt-mix CHECK_ODB=$(ECO_BUILD)/final/hor.odb
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_BUILD)/final/hor.v SCAN_BUILD=$(BUILD)/scan-eco
 
+# Without --record the two sign-off runs go side by side, on SIGNOFF_J1 and
+# SIGNOFF_J2 cores, each into its own log that is printed when both end;
+# with --record they go one after the other, since both write the record.
+SIGNOFF_J1 ?= 8
+SIGNOFF_J2 ?= 7
 define signoff_both
 	rc=0; \
-	signoff run signoff/hor.toml -j $(THREADS) $(1) || rc=1; \
-	signoff run signoff/hor_eco.toml -j $(THREADS) $(1) || rc=1; \
+	if [ -n "$(findstring --record,$(1))" ]; then \
+	  signoff run signoff/hor.toml -j $(THREADS) $(1) || rc=1; \
+	  signoff run signoff/hor_eco.toml -j $(THREADS) $(1) || rc=1; \
+	else \
+	  signoff run signoff/hor.toml -j $(SIGNOFF_J1) $(1) > $(BUILD)/signoff_hor.log 2>&1 & p1=$$!; \
+	  signoff run signoff/hor_eco.toml -j $(SIGNOFF_J2) $(1) > $(BUILD)/signoff_hor_eco.log 2>&1 & p2=$$!; \
+	  wait $$p1 || rc=1; wait $$p2 || rc=1; \
+	  cat $(BUILD)/signoff_hor.log $(BUILD)/signoff_hor_eco.log; \
+	fi; \
 	exit $$rc
 endef
 
