@@ -99,10 +99,10 @@ check-floorplan-fails: $(FLOW_BUILD)/place/hor.odb
 # ----------------------------------------------------------------
 
 # Synthesis to placement, the floorplan check and its failing case, then the
-# early sign-off run on the placed database. The stages stop on an unconstrained
+# early sign-off runs of both revisions on the placed database, each of which
+# compares the locked limits first (its lock check). The stages stop on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an
 # unconnected supply.
 ci-flow: place check-floorplan check-floorplan-fails
 	signoff run signoff/hor.toml --early $(FLOW_BUILD)/place/hor.odb --out $(EARLY_OUT)
-	signoff run signoff/hor_eco.toml --only lock --out $(EARLY_OUT)-eco-lock
 	signoff run signoff/hor_eco.toml --early $(FLOW_BUILD)/place/hor.odb --out $(EARLY_OUT)-eco
