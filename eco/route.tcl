@@ -50,13 +50,16 @@ set snapshot [wire_snapshot]
 # Clock spacing rule
 # ----------------------------------------------------------------
 
-# The router holds the clock nets to the double spacing of their CTS rule,
-# which the routed design misses at a few hundred places near clock pins
-# and rails although its own route reported them clean. In its first passes
-# it may not move a routed net, and a later pass that does stops on a pin
-# whose access points lie outside its window (DRT-1231). The rule is lifted
-# for this route, which then holds those nets to the LEF spacing as sign-off
-# does, and put back afterwards with each net's own wire.
+# The router holds the clock nets to the double spacing of their CTS rule.
+# Reading a routed database, it loses the taper mark of the segments that it
+# drew at the LEF spacing beside pins, and then judges those at double
+# spacing: a few hundred faults near clock pins on M1 and M2 that the route
+# which drew them did not have (the late change's record gives the source).
+# In its first passes it may not move a routed clock net, and a later pass
+# that does stops on a pin whose access points lie outside its window
+# (DRT-1231). The rule is lifted for this route, which then holds those nets
+# to the LEF spacing as sign-off does, and put back afterwards with each
+# net's own wire.
 set rules {}
 foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]

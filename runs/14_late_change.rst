@@ -181,14 +181,45 @@ on the routed database of run 13 found the following.
   corner spacing, all on signal nets, and the same 36 with every rule
   lifted. No marker lay on a clock net.
 
-So the re-read as such does not flag the tapered clock segments in that
-window, and the cause of the 460 faults of run 10 is not established:
-the TAPER segments remain the leading suspect, since the faults were on
-ruled nets only and the route went through once the rules were lifted,
-but the probe did not reproduce them. The 36 signal markers show that the router's
-checker, run on a database read back, disagrees with the route that
-wrote it on some end-of-line shapes; the sign-off's DRC deck on the GDS
-finds nothing beyond the stock rules in either revision. The ECO route
-therefore lifts the rules, holds the clock nets unchanged (checked by the
-step and by ``compare-clock-wires``), and leaves the judgement to the
-sign-off's routing and DRC checks.
+Cause, read from the detailed router's source (OpenROAD's TritonRoute,
+as published; the installed build is 26Q2 and was not rebuilt from that
+source, so the line-level match with the installed binary is an
+inference):
+
+- Writing. When the router stores a route, a tapered segment or via of a
+  net with a non-default rule is written as a path with no layer rule
+  (``io::Writer::updateDbConn``). That is the TAPER seen in the DEF.
+- Reading. When the router loads existing wiring from the database
+  (``io::Parser::updateNetRouting``), it skips the rule code of the wire
+  and never marks a segment as tapered. In the session that routed the
+  block, the segments kept the flag in memory; a new session loses it.
+- Checking inside the router. The router's rule engine applies the net's
+  non-default spacing to every shape of a ruled net that is not marked
+  tapered (``FlexGCWorker``, metal spacing check). Read again, the 500
+  TAPER segments of the 44 nets, drawn at the LEF spacing beside pins on
+  M1 and M2, are judged at double spacing: hence faults on ruled clock
+  nets only, on M1 and M2 only, of the same order as the 500 segments, and
+  gone once the rules are lifted. The clock nets resist rip-up (a high
+  rip-up hardness for clock and ruled nets), so the first passes cannot
+  clear them.
+- Checking from Tcl. ``drt::check_drc`` builds its rule engine without a
+  routing worker, and with the router's default of tapering ruled nets it
+  then skips non-default spacing altogether. That is why the probe found
+  no clock marker, with the rules or without them: the probe could not
+  see the fault by construction, and its result says nothing against the
+  cause above.
+
+So the faults are an artefact of the router's re-read, not of the layout:
+the tapered segments meet the LEF spacing, which the sign-off's routing
+and DRC checks hold every net to, and those pass in both revisions. The
+ECO route therefore lifts the non-default rule from the clock nets for its
+own detailed route (so that the re-read segments are judged at the LEF
+spacing, as they were drawn), holds the clock nets' wires unchanged
+(checked by the step and by ``compare-clock-wires``) and puts the rule
+back afterwards. Not done: a rerun of run 10's route with the rules in
+place on this database, to count the faults against the TAPER points one
+by one; the cause rests on the source and on the pattern of run 10's
+faults. The 36 markers on signal nets are a separate disagreement between
+the router's checker on a database read back and the route that wrote it,
+on end-of-line shapes; the sign-off's DRC deck on the GDS finds nothing
+beyond the stock rules in either revision.

@@ -8,7 +8,10 @@
 # read (with the rules), and again with the rules lifted. Environment:
 # HOR_ODB (routed database), HOR_OUT (folder for the two reports), and
 # HOR_BOX, a window "x1 y1 x2 y2" in um for the DRC runs (the whole block
-# took 32 GB).
+# took 32 GB). The router's DRC engine, run this way, applies no
+# non-default spacing (it has no routing worker and tapers ruled nets by
+# default), so the probe cannot show the faults that the router's re-read
+# gives; the late change's record says why.
 
 source flow/settings.tcl
 

@@ -88,9 +88,14 @@ Nothing is listed in `signoff/pending`. Open, but not a miss of a check:
   small group badly: the four reset-synchronizer flip-flops were left
   35 ps late on the clock-tree estimate, since moving them up the tree
   put them 45 ps early. The routed design has them within 25.2 ps.
-- The late change's detailed route needs the clock nets' spacing rule
-  lifted (see run 10); why the routed database, read again by the router,
-  showed 460 clock spacing faults in run 10 is not established (run 14).
+- The late change's detailed route lifts the clock nets' double-spacing
+  rule for its own route and puts it back. The cause of the 460 clock
+  spacing faults that the router showed on the routed database read
+  again (run 10) is read from the router's source: it drops the taper
+  mark of the segments drawn at LEF spacing beside pins when it loads
+  existing wiring, and then judges them at double spacing (run 14's
+  record). A rerun that counts the faults against those segments one by
+  one was not made.
 - `make ci` took 21 min 47 s on this machine with a flow running beside
   it, against the aim of about 20.
 
