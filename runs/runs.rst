@@ -31,6 +31,7 @@ Run   Commit     Stage reached             WNS (ps)  TNS (ps)    Hold (ps)  Over
 12    11c0eec    global route              +55.8     0           +12.1      0         \-     \-
 13    11c0eec    final, sign-off PASS      +114.4    0           +6.0       0         0      15,737
 14    5720c3a    late change, sign-off     +114.4    0           +6.0       0         0      15,737
+15    e90e1f8    release 1.0, both PASS    +114.4    0           +6.0       0         0      15,737
 ====  =========  ========================  ========  ==========  =========  ========  =====  ===========
 
 Run 05 is the placement of the frozen RTL, the database from which the
@@ -42,7 +43,7 @@ core. Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``07_first_routed_signoff.rst``, ``08_synthesis_names.rst``,
 ``09_signoff.rst``, ``10_routed_hold_eco.rst``,
 ``11_sram_early_clock.rst``, ``12_uneven_rate.rst``,
-``13_signoff.rst`` and ``14_late_change.rst``. From run 07 on, WNS and hold are the sign-off's where
+``13_signoff.rst``, ``14_late_change.rst`` and ``15_release.rst``. From run 07 on, WNS and hold are the sign-off's where
 it ran, else the final stage's, and hold is the worst of all corners.
 
 Run 10 repaired hold on run 07's routed database with new delay cells and
@@ -58,4 +59,7 @@ built from here on).
 Run 13 is the sign-off of the refrozen RTL, built from an empty build
 folder; its area is the cell and macro area (8,063 and 7,675 um2).
 Run 14 is the late change made by ECO on run 13's database and signed off
-as ``hor_eco`` (PASS).
+as ``hor_eco`` (PASS). Run 15 built both revisions again from an empty
+build folder on a replaced machine by one ``make signoff`` (both PASS,
+every figure equal to runs 13 and 14) and ran both release runs (PASS):
+release 1.0.

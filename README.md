@@ -10,16 +10,37 @@ an L-shaped outline.
 
 ![Routed layout](runs/routed.png)
 
-The base revision is signed off: on the RTL refrozen at commit
-11c0eec, every stage was built by make from an empty build folder, and
-`signoff run signoff/hor.toml` ended with `SIGNOFF PASS hor: 28 passed`
-(run 13, bench of commit 1ddd83f, recorded in `runs/signoff.csv`). The
-late-change revision (`hor_eco`) is built by the `eco` steps on that
-base; its state is given under Status.
+Release 1.0 holds both revisions, signed off: the base revision (`hor`)
+on the RTL refrozen at commit 11c0eec, and the late change (`hor_eco`),
+made by ECO on the base's routed database. On a replaced build machine,
+one `make signoff` on a clean checkout built both from an empty build
+folder, ran the project's own checks and ended with `SIGNOFF PASS hor: 29
+passed` and `SIGNOFF PASS hor_eco: 30 passed`; the release runs
+(`--release`) of both passed too, each figure equal to the record of
+runs 13 and 14 (run 15, build inputs of commit e90e1f8). The release
+commit is named under Release 1.0.
+
+## Release 1.0
+
+| Revision | What it is | Sign-off | Release run | Record |
+|---|---|---|---|---|
+| `hor` (base) | RTL 11c0eec, built by `make` through `synth` to `views` | `SIGNOFF PASS hor: 29 passed` (run 15; first run 13) | PASS, 29 passed | run 13 in `runs/signoff.csv` |
+| `hor_eco` (late change) | `make eco` on the base's final database: hit link on the notch floor, budgets 588 and 612 ps | `SIGNOFF PASS hor_eco: 30 passed` (run 15; first run 14) | PASS, 30 passed | run 14 in `runs/signoff.csv` |
+
+The views of each revision (GDS, LEF with the L outline and the notch
+free, Liberty at SS, TT and FF written one corner a session, netlist,
+SPEF, SDC) are built by `make views` under `build/flow/views` and by
+`make eco` under `build/eco/views`; none is committed.
+`doc/integration.rst` gives the pins, budgets, clock latency, supplies
+and what differs between the revisions; `runs/14_late_change.rst` the
+late change's instance count, clock comparison and timing, and
+`runs/15_release.rst` the release runs.
 
 ## Targets and results
 
-Each figure names the run that made it and the commit of its inputs. The
+Each figure names the run that made it and the commit of its inputs. Run 15
+rebuilt both revisions from an empty build folder and repeated every
+figure below to the printed digit. The
 run records are in `runs/`. Figures on paths through the SRAMs rest on the
 kit's typical-only SRAM timing views and are estimates, as are power and
 IR drop, which take the SRAMs' power from the specification.
@@ -79,8 +100,9 @@ SDC), and the LEF notch test passes on both.
 | RTL | refrozen at 11c0eec (first frozen at b9a0d1c); the changes and their reasons are in the specification, section 12 |
 | Testbench | 12 runs in about 5 s, all pass |
 | Function sign-off (lock, design, bench, coverage, mutants, gatesim) | passes |
-| Base revision | SIGNOFF PASS, 28 checks (run 13) |
-| Late change (`hor_eco`) | SIGNOFF PASS, 29 checks (run 14) |
+| Base revision | SIGNOFF PASS, 28 checks (run 13); 29 with the record compared, and the release run, in run 15 |
+| Late change (`hor_eco`) | SIGNOFF PASS, 29 checks (run 14); 30 with the record compared, and the release run, in run 15 |
+| Release 1.0 | both revisions signed off and their release runs passed (run 15) |
 
 Nothing is listed in `signoff/pending`. Open, but not a miss of a check:
 
@@ -96,8 +118,6 @@ Nothing is listed in `signoff/pending`. Open, but not a miss of a check:
   existing wiring, and then judges them at double spacing (run 14's
   record). A rerun that counts the faults against those segments one by
   one was not made.
-- `make ci` took 21 min 47 s on this machine with a flow running beside
-  it, against the aim of about 20.
 
 ## Own checks
 
@@ -138,8 +158,11 @@ one as `make synth floorplan pdn place cts grt drt swap final gds views`,
 and the late change's as `make eco` (from the base's final database, with
 its own GDS and views under `build/eco`). `make signoff` builds both
 revisions from a clean checkout, runs the own checks of each and then
-`signoff run` on `signoff/hor.toml` and `signoff/hor_eco.toml` (about four
-hours on 8 threads); `make release` does the same with `--release`.
+`signoff run` on `signoff/hor.toml` and `signoff/hor_eco.toml` side by
+side (4 h 20 min on 15 cores in run 15, most of it the two detailed
+routes at 8 and 4 threads); `make release` does the same with
+`--release`. `make ci` took 18 min 40 s on a clean clone with an empty
+HOME (run 15), with the flow running beside it.
 
 ## Tools
 
