@@ -202,3 +202,16 @@ change's lock check was run alone (``--only lock``), and where no lock
 lies beside the checkout that run judged nothing, which the sign-off
 counts as a failure. The early sign-off run of the late change, which
 CI also makes, compares the lock itself, so the lone run was removed.
+
+``make release``
+================
+
+``make release`` rebuilt no stage (every stage's inputs were unchanged),
+ran every own check of both revisions again with the same results, and
+then the two release runs side by side (8 and 7 cores). It ended with
+exit status 0 and the lines:
+
+.. code-block:: text
+
+    SIGNOFF PASS hor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hor_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults

@@ -15,9 +15,9 @@ on the RTL refrozen at commit 11c0eec, and the late change (`hor_eco`),
 made by ECO on the base's routed database. On a replaced build machine,
 one `make signoff` on a clean checkout built both from an empty build
 folder, ran the project's own checks and ended with `SIGNOFF PASS hor: 29
-passed` and `SIGNOFF PASS hor_eco: 30 passed`; the release runs
-(`--release`) of both passed too, each figure equal to the record of
-runs 13 and 14 (run 15, build inputs of commit e90e1f8). The release
+passed` and `SIGNOFF PASS hor_eco: 30 passed`; `make release` then
+passed both revisions at the release bars, each figure equal to the
+record of runs 13 and 14 (run 15, build inputs of commit e90e1f8). The release
 commit is named under Release 1.0.
 
 ## Release 1.0
