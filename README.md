@@ -17,10 +17,13 @@ one `make signoff` on a clean checkout built both from an empty build
 folder, ran the project's own checks and ended with `SIGNOFF PASS hor: 29
 passed` and `SIGNOFF PASS hor_eco: 30 passed`; `make release` then
 passed both revisions at the release bars, each figure equal to the
-record of runs 13 and 14 (run 15, build inputs of commit e90e1f8). The release
-commit is named under Release 1.0.
+record of runs 13 and 14 (run 15, build inputs of commit e90e1f8).
 
 ## Release 1.0
+
+Release 1.0 is commit c601c97 (tag `v1.0`). Its build inputs are those of
+commit e90e1f8; the commits after that one changed only records and
+documentation.
 
 | Revision | What it is | Sign-off | Release run | Record |
 |---|---|---|---|---|
