@@ -50,16 +50,19 @@ xprop-fails: $(BUILD)/xprop/xprop.vvp
 -include flow/checks.mk
 -include flow/scan.mk
 -include scripts/eco_checks.mk
+-include scripts/hold_cells.mk
 -include eco/eco.mk
 -include tb/uneven.mk
 -include tests/formal/formal.mk
+-include tests/formal/sram_gates.mk
+-include tests/formal/gate_mutants.mk
 -include model/model.mk
 
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 
-ci: lint xprop xprop-fails model-test hits-carry hits-carry-fails port-reset-mutant port-reset-mutant-fails bench ci-flow
+ci: lint xprop xprop-fails model-test hits-carry hits-carry-fails port-reset-mutant port-reset-mutant-fails sram-gates sram-gates-fails gate-mutants gate-mutants-fails bench ci-flow
 
 # Every level of both revisions from a clean checkout: the base to GDS and
 # views, the late change by ECO on it with its own GDS and views, the
@@ -68,7 +71,8 @@ ci: lint xprop xprop-fails model-test hits-carry hits-carry-fails port-reset-mut
 # ahead when the first fails, and the target fails if either does.
 BASE_CHECKS = gds views xprop xprop-fails model-test check-floorplan check-floorplan-fails lef-notch-test \
               check-vt-mix check-vt-mix-fails scan-shift scan-shift-fails \
-              hits-carry hits-carry-fails port-reset-mutant port-reset-mutant-fails rate-uneven
+              hits-carry hits-carry-fails port-reset-mutant port-reset-mutant-fails sram-gates sram-gates-fails gate-mutants gate-mutants-fails rate-uneven \
+              hold-cells
 ECO_CHECKS  = eco eco-checks compare-macros compare-macros-fails compare-clock-wires compare-clock-wires-fails
 
 .PHONY: eco-checks release

@@ -124,3 +124,57 @@ at the ports, sees it only as a lost beat. The read wait of B1 is not
 checked at the ports either. After a run of 32 beats of one half, the
 first hit of the block came 41 to 42 edges after the boundary's last
 part, which the starve run prints.
+
+4 Review of release 1.1
+=======================
+
+The SRAM clock gates of release 1.1 (specification, sections 6.4 and 12)
+were reviewed against the plan's findings P1 to P3 and read again by a
+reviewer new to the change. That reading ran the twelve bench runs with a
+monitor bound to the SRAM wrappers, which checked every access against its
+clock pin and counted gate openings against accesses, and the four-state
+reset check with the gate enables probed. The findings are listed in the
+following table. Bench runs are named by their ``+test`` argument and
+belong to the release 1.0 bench, which is unchanged.
+
+=====  ======================================  ========  ==============================================  ========================
+ID     Failing case                            Severity  Fix                                             Covered by
+=====  ======================================  ========  ==============================================  ========================
+P1     An ``ICGx1`` alone into an SRAM clock   serious   The gate drives the pin through a ``BUFx12``,   sign-off clocks and
+       pin gives 203 ps of slew at TT and                and the tap is chosen for the pair at SS and    electrical, SRAM clock
+       329 ps at SS, and scales 2.3 times                FF (spec 9.5)                                   table of the tree stage
+       from FF to SS against the tree's 1.71
+P2     A gate enabled from the merge front's   serious   Gate enables from registers only, the           sign-off slack at SS
+       grant compare misses setup at SS by               macro's own enables exact (spec 6.4)
+       about 75 ps
+P3     Chains stitched again after the tree    serious   Stitched again inside the tree stage, before    hold-cells, scan-shift,
+       stage leave its hold cells driving                its hold repair, cells without a load removed   sign-off structure
+       nothing                                           (spec 9.5)
+G1     A lone credit, which cannot start a     lesser    Gate enable takes only a grant arriving, which  sram-gates, workload,
+       read, opens the read gate: 16% of the             left 5.62% openings for 5.59% reads             ordering
+       read gate's openings in the workload
+       run had no read
+G2     An access in a cycle whose gate is      none      None needed: each enable holds at every access  sram-gates, all twelve
+       closed, at reset entry or exit, in                from reset, and the vector and index enables    runs (resets, workload)
+       mid-traffic or in the first cycle                 equal their chip enables
+       after reset
+G3     A gate enable from a long path          none      None needed: one to five gates after registers  sign-off slack at SS
+G4     A glitch on a gated clock               none      None needed: enables change only after the      sign-off clocks
+                                                         rising edge, while the gate's latch is closed
+G5     Unknown gate enables after reset        none      None needed: known from the first reset edge    four-state reset check
+G6     A gate that opens more often than       lesser    ``power_mw`` goal; the checks of function do    sign-off power
+       needed passes every check of                      not see it (listed in the README)
+       function
+G7     A stuck-at fault in the gate enable     lesser    Stated in spec 6.4; no observe point added      none
+       logic escapes a scan test
+G8     Spec 6.2 said every clock-gate enable   lesser    Spec 6.2 corrected                              none
+       is forced on in reset
+=====  ======================================  ========  ==============================================  ========================
+
+With G1 the read gate of a record buffer opened in 5.62% of the workload
+run's cycles for reads in 5.59%, its write gate in 5.63% for writes in
+5.59% (the rest are bypassed records), a vector SRAM in 29.6% and the
+index SRAM in 14.8%, each equal to its accesses. The mutation check left
+two mutants of the read gate enable, each of which only widens it. The
+formal check ``gate-mutants`` proves each equal to the design at the
+lane's ports and SRAM inputs, so they are listed as equivalent mutants.

@@ -504,8 +504,10 @@ inside one synchronizer with its twin. The two copies can release one
 edge apart. This is safe, since every ready flip-flop rises one edge
 after the core copy releases, so no earlier than the port copy.
 
-Payload registers behind a valid flag are not reset. Clock-gate enables
-are forced on during reset, so that every gated register is cleared. The
+Payload registers behind a valid flag are not reset. The enables of the
+clock gates of registers are forced on during reset, so that every gated
+register is cleared. The SRAM clock gates gate no register, and their
+enables, which come from reset registers, keep them closed in reset. The
 stitch's vector registers clear through an AND at their inputs, and its
 result registers load the matrix of the cleared vectors, which is zero
 from the second reset edge. The core synchronizer always gives at least
@@ -547,8 +549,9 @@ analysis. Hold is timed in both modes at the FF corner.
 Every flip-flop is a scan flip-flop except the first stage of each of the
 four synchronizers and the four asynchronous-reset flip-flops of the two
 reset synchronizers. No chain mixes clocks or ends on a synchronizer's
-first stage. The chains are stitched by location after placement, and
-their number, clocks and lengths are given in the Rombowline-HOR
+first stage. The chains are stitched by location after placement and
+stitched again in clock-tree order once the tree is built (section 9.5),
+and their number, clocks and lengths are given in the Rombowline-HOR
 integration notes, section 7.
 
 The clock gates are the kit's ``ICGx1_ASAP7_75t_R`` behind
@@ -564,14 +567,48 @@ Unit              Gates       Registers gated
 ``hor_stitch``    6           four vector halves, two result registers
 ``hor_merge``     6           two staging FIFOs, four base entries
 ``hor_ctrl``      7           length table, one for each of the six counters
-Total             69
+SRAM wrappers     35          ``rclk`` and ``wclk`` of each record buffer, ``clk``
+                              of each vector SRAM and of the index SRAM
+Total             104
 ================  ==========  ======================================================
+
+An SRAM clock gate needs its enable one gate delay plus its setup ahead
+of the macro's edge, about 190 ps before the macro's own enables are due
+at SS. Each SRAM gate is therefore enabled by a superset of its port's
+access formed from registers only, and the macro's own enables stay
+exact. The enables are listed in the following table.
+
+================  =====================================================  ==========================
+Pin               Gate enable                                            Port enable
+================  =====================================================  ==========================
+record ``wclk``   port register valid                                    valid and no bypass
+record ``rclk``   buffer not empty (registered), and a free place in     the same with the slot
+                  the prefetch buffer, or a record at its head with a    compare of a delivery
+                  channel holding credit or a grant arriving
+vector ``clk``    read request or an entry that targets this SRAM        equal to the gate enable
+index ``clk``     base read or a descriptor in the port register         equal to the gate enable
+================  =====================================================  ==========================
+
+A gate that stays open costs power only, since a macro ignores an edge
+with its enables low. The formal check ``sram-gates`` proves from reset
+that each pin pulses only in the cycles given above and at every access.
+The gate enable logic drives only gates whose loads are macros, so a scan
+test does not observe a stuck-at fault in it, which would show as a lost
+or an idle SRAM edge.
 
 6.5 Timing constraints
 ----------------------
 
 Clock uncertainty is 35 ps for setup and 8 ps for hold on both clocks,
-with hold also checked at the FF corner. Cells and nets are derated by
+with hold also checked at the FF corner. A parent's flat timing reads hold
+4 to 6 ps worse than the block alone, so sign-off keeps 6 ps of hold
+slack over the uncertainty. The flow's last hold step on the extracted
+routed layout (the RVT swap) aims at 10 ps at FF: the 6 ps kept for the
+parent and 4 ps for the difference between the flow's extraction and
+sign-off's, which was under 0.1 ps in release 1.0. The hold repair after
+the tree and after global route keeps its margins of 10 and 15 ps, which
+cover the change that detailed routing brings (up to 9 ps in release
+1.0). Cells and nets are derated by
 5% early and late, and the SRAM masters by 10%, since they have a typical
 view only. ``core_rst_n`` is asynchronous and gets the same bound as the
 crossings. LVT is the main cell flavour and SLVT serves repair only, at
@@ -605,7 +642,9 @@ registers are the one exception, with only the reset AND in front of
 them. Timing figures through the SRAMs are estimates. The 64x256 SRAMs
 have one port, and the boundary unit arbitrates it (section 4.2). The
 32x46 SRAM has one port, and the merge's reads go before descriptor
-writes (section 4.3).
+writes (section 4.3). Every SRAM clock pin has a clock gate of its own
+(section 6.4), because the pins take 1.345 pJ an edge, about 2.3 mW each
+at 850 MHz, which toggled on every edge in release 1.0.
 
 8 Unit interfaces
 =================
@@ -883,18 +922,26 @@ edge in the gap between the two banks. The tree is built of
 ``BUFx12_ASAP7_75t_L`` with sink clustering and balanced levels, on M4
 to M7, with its trunks estimated on M5. The SRAM clock pins are taken off
 the ``core_clk`` net before the tree is built, because the tool would
-otherwise give them a tree of their own and clock them early. Once the
-register tree exists, each SRAM gets a ``BUFx12`` buffer placed by its
-clock pins, fed from the tree buffer whose arrival best matches, at both
-corners, the registers that read and write that SRAM, so that it is
-clocked with them (within 28 ps in run 05). Port register groups that lie
+otherwise give them a tree of their own and clock them early. The clock
+gate of each SRAM pin is likewise taken off the net. Once the register
+tree exists, each pin gets a ``BUFx12`` buffer placed by it, driven by its
+gate beside the buffer, since the gate alone would give the pin's 25 fF
+over 300 ps of slew at SS. The gate is fed from the tree buffer whose
+arrival, with the gate and buffer delay added, best matches at SS and FF
+the mean of the registers that read and write that SRAM, so that the
+macro is clocked with them. Port register groups that lie
 more than 20 ps from the mean arrival are then moved: an early group gets
 a buffer in front, and a late group is fed from an earlier branch. The
 groups move by their mean, and repair moves cells afterwards, so a single
 port register that is still more than 20 ps late after repair gets a
 ``BUFx12`` of its own beside it, fed from the buffer behind the same clock
 gate whose arrival brings it nearest the mean. ``hclk`` gets a small tree
-of its own from its pin on the south edge. After the trees are built, the port budgets are read again
+of its own from its pin on the south edge. The scan chains are then
+stitched again in the order of a depth-first walk of each tree, so that
+the flip-flops of one leaf follow each other by place and leaves that
+share a buffer follow each other, and cells left without a load are
+removed. Chains stitched by place before the tree crossed leaves at
+random, and each such shift path needed hold delay cells. After the trees are built, the port budgets are read again
 against the mean clock arrival at the registers, and the port registers
 on all three edges are kept within the sign-off port-register skew of
 that mean.

@@ -223,6 +223,7 @@ module hor #(
   hor_boundary u_boundary (
     .clock             (core_clk),
     .reset_n           (core_reset_n),
+    .scan_enable       (scan_en),
     .bnd_valid         (bnd_valid),
     .bnd_ready         (boundary_ready),
     .bnd_data          (bnd_data),

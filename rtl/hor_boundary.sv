@@ -5,6 +5,7 @@
 module hor_boundary (
   input  logic             clock,
   input  logic             reset_n,
+  input  logic             scan_enable,
   input  logic             bnd_valid,
   output logic             bnd_ready,
   input  logic [255:0]     bnd_data,
@@ -141,8 +142,12 @@ module hor_boundary (
   assign low_address  = low_read_grant ? low_read_address : {low_slot, low_vector};
   assign high_address = high_read_grant ? high_read_address : {high_slot, high_vector};
 
+  // A refused read always leaves a write pending, so the OR of request and
+  // pending write equals the chip enable.
   hor_ram_64x256 u_low_ram (
     .clock        (clock),
+    .scan_enable  (scan_enable),
+    .clock_enable (low_read_request | low_write_pending),
     .chip_enable  (low_read_grant | low_write),
     .write_enable (low_write),
     .address      (low_address),
@@ -152,6 +157,8 @@ module hor_boundary (
 
   hor_ram_64x256 u_high_ram (
     .clock        (clock),
+    .scan_enable  (scan_enable),
+    .clock_enable (high_read_request | high_write_pending),
     .chip_enable  (high_read_grant | high_write),
     .write_enable (high_write),
     .address      (high_address),

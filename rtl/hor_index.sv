@@ -132,8 +132,11 @@ module hor_index (
   // Base SRAM
   // ------------------------------------------------------------
 
+  // Clock gate enable from registers, equal to the chip enable
   hor_ram_32x46 u_ram (
     .clock        (clock),
+    .scan_enable  (scan_enable),
+    .clock_enable (base_read | port_valid),
     .chip_enable  (base_read | take_descriptor),
     .write_enable (take_descriptor),
     .address      (base_read ? base_read_slot : next_sequence[4:0]),

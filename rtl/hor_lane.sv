@@ -74,14 +74,30 @@ module hor_lane (
   logic        bypass;
   logic [63:0] ram_read_data;
 
+  // A read needs a free prefetch place or a delivery, and a delivery needs a
+  // channel holding credit or a grant arriving. The gate enable takes these
+  // from registers only and leaves out the slot compare.
+  logic       buffer_nonempty;
+  logic [1:0] reserved;
+  logic       head_present;
+  logic [1:0] channel_credit;
+  logic       read_clock_enable;
+
+  assign read_clock_enable = buffer_nonempty
+                           & ((reserved != 2'd3)
+                              | (head_present & ((|(credit_valid & credit_grant)) | (|channel_credit))));
+
   hor_ram_128x64 u_ram (
-    .clock         (clock),
-    .write_enable  (buffer_write),
-    .write_address (write_pointer),
-    .write_data    ({{(64 - RECORD_BITS){1'b0}}, port_record}),
-    .read_enable   (buffer_read),
-    .read_address  (read_pointer),
-    .read_data     (ram_read_data)
+    .clock              (clock),
+    .scan_enable        (scan_enable),
+    .write_clock_enable (port_valid),
+    .write_enable       (buffer_write),
+    .write_address      (write_pointer),
+    .write_data         ({{(64 - RECORD_BITS){1'b0}}, port_record}),
+    .read_clock_enable  (read_clock_enable),
+    .read_enable        (buffer_read),
+    .read_address       (read_pointer),
+    .read_data          (ram_read_data)
   );
 
   assign buffer_write      = port_valid & ~bypass;
@@ -89,13 +105,15 @@ module hor_lane (
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      write_pointer <= 7'd0;
-      read_pointer  <= 7'd0;
-      buffer_count  <= 8'd0;
+      write_pointer   <= 7'd0;
+      read_pointer    <= 7'd0;
+      buffer_count    <= 8'd0;
+      buffer_nonempty <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + {6'd0, buffer_write};
-      read_pointer  <= read_pointer + {6'd0, buffer_read};
-      buffer_count  <= buffer_count_next;
+      write_pointer   <= write_pointer + {6'd0, buffer_write};
+      read_pointer    <= read_pointer + {6'd0, buffer_read};
+      buffer_count    <= buffer_count_next;
+      buffer_nonempty <= buffer_count_next != 8'd0;
     end
   end
 
@@ -145,7 +163,6 @@ module hor_lane (
 
   logic [RECORD_BITS-1:0] prefetch_record [3];
   logic [1:0]             prefetch_count;
-  logic [1:0]             reserved;
   logic                   deliver_any;
   logic                   insert;
   logic [RECORD_BITS-1:0] insert_record;
@@ -210,7 +227,6 @@ module hor_lane (
 
   logic [4:0] head_slot;
   logic       head_end;
-  logic       head_present;
   logic [1:0] deliver;
 
   assign head_slot    = prefetch_record[0][26:22];
@@ -231,6 +247,8 @@ module hor_lane (
     assign message        = credit_valid[c];
     assign message_grant  = message & credit_grant[c];
     assign message_return = message & ~credit_grant[c] & open & (credit_slot[5*c +: 5] == tag);
+
+    assign channel_credit[c] = open & (count != 3'd0);
 
     assign usable     = message_grant ? (credit_amount[3*c +: 3] != 3'd0) : (open & (count != 3'd0));
     assign usable_tag = message_grant ? credit_slot[5*c +: 5] : tag;

@@ -4,6 +4,8 @@
 
 module hor_ram_32x46 (
   input  logic         clock,
+  input  logic         scan_enable,
+  input  logic         clock_enable,
   input  logic         chip_enable,
   input  logic         write_enable,
   input  logic [4:0]   address,
@@ -11,8 +13,19 @@ module hor_ram_32x46 (
   output logic [45:0]  read_data
 );
 
+  // The enable comes from registers, since the gate needs it about 190 ps
+  // before the macro's own enables are due.
+  logic gated_clock;
+
+  hor_clock_gate u_clock_gate (
+    .clock       (clock),
+    .enable      (clock_enable),
+    .test_enable (scan_enable),
+    .gated_clock (gated_clock)
+  );
+
   fakeram_32x46 u_macro (
-    .clk     (clock),
+    .clk     (gated_clock),
     .ce_in   (chip_enable),
     .we_in   (write_enable),
     .addr_in (address),

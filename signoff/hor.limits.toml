@@ -117,6 +117,18 @@ figure = "bench_hit_rate_uneven"       # FIGURE hit_rate_uneven, uneven-block ru
 min    = 0.99
 
 # ------------------------------------------------------------------
+# Power and hold margin, release 1.1
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "power_mw"                    # workload at TT; release 1.0 gave 130.5 with ungated SRAM clocks
+max    = 70.0
+
+[[goal]]
+figure = "hold_slack_ns"               # worst over modes and corners; a parent's flat timing reads 4 to 6 ps worse
+min    = 0.006
+
+# ------------------------------------------------------------------
 # Outline, fixed at RTL freeze
 # ------------------------------------------------------------------
 
