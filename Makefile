@@ -62,7 +62,18 @@ xprop-fails: $(BUILD)/xprop/xprop.vvp
 # Continuous integration
 # ------------------------------------------------------------------
 
-ci: lint xprop xprop-fails model-test hits-carry hits-carry-fails port-reset-mutant port-reset-mutant-fails sram-gates sram-gates-fails gate-mutants gate-mutants-fails bench ci-flow
+# The function checks and the flow to placement run side by side, each in
+# order, so that CI stays within 20 minutes.
+CI_FUNCTION = lint xprop xprop-fails model-test hits-carry hits-carry-fails port-reset-mutant port-reset-mutant-fails \
+              sram-gates sram-gates-fails gate-mutants gate-mutants-fails bench
+
+.PHONY: ci-function
+
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow
+
+ci-function:
+	$(MAKE) --no-print-directory -j 1 $(CI_FUNCTION)
 
 # Every level of both revisions from a clean checkout: the base to GDS and
 # views, the late change by ECO on it with its own GDS and views, the

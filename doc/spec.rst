@@ -1329,8 +1329,9 @@ Case                       Content
 12 RTL freeze
 =============
 
-The RTL was frozen at commit ``b9a0d1c`` and frozen again at commit
-``11c0eec`` after the changes for the rate on uneven blocks. A later
+The RTL was frozen at commit ``b9a0d1c``, frozen again at commit
+``11c0eec`` after the changes for the rate on uneven blocks, and frozen
+for release 1.1 at commit ``9508ac3`` after the SRAM clock gates. A later
 change to the RTL needs a reason from a report, a review finding or a
 failing test, and it is listed in this section with its commit and that
 reason. The changes since the first freeze are listed in the following
@@ -1360,4 +1361,10 @@ Commit     Change                                 Reason
 11c0eec    the free queue entry loads the         the input budget of ``bnd_valid`` left 3.2 ps
            boundary pins in every cycle           at global route, since the beat's accept fanned
            (``hor_boundary``), section 4.2        out to 263 enables through three buffers
+9508ac3    a clock gate for each of the 35 SRAM   release 1.0's power check gave 130.5 mW for the
+           clock pins, enabled from registers,    workload at TT, 121.0 mW of it in the SRAMs,
+           ``scan_en`` brought into the           nearly all of that beyond their IR figures in
+           boundary unit (SRAM wrappers,          the 35 clock pins, which took 1.345 pJ on every
+           ``hor_lane``, ``hor_boundary``,        edge while their ports were used in 5.6 to 30%
+           ``hor_index``), sections 6.4 and 7     of cycles
 =========  =====================================  ===============================================

@@ -9,7 +9,7 @@
 
 ECO_BUILD   ?= build/eco
 ECO_BASE    ?= build/flow/final
-ECO_THREADS ?= 4
+ECO_THREADS ?= 12
 ECO_ENV      = HOR_BUILD=$(ECO_BUILD) HOR_THREADS=$(ECO_THREADS) HOR_SDC=eco/hor_eco_func.sdc
 ECO_ROAD     = $(ECO_ENV) openroad -no_splash -exit
 

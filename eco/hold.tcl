@@ -64,10 +64,11 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# The margin covers the change that rerouting the split nets brings.
+# The margin is the base's hold target at FF, which also covers the change
+# that rerouting the split nets brings.
 set delay_cells [get_lib_cells */HB*_ASAP7_75t_$vt_main]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 set_dont_use $delay_cells
 
 set added {}

@@ -6,7 +6,7 @@
 # rebuilds when the content of its inputs changes.
 
 SDC_FILES     = $(wildcard constraints/*.sdc)
-CTS_INPUTS    = $(FLOW_BUILD)/place/hor.odb flow/cts.tcl flow/reports.tcl flow/settings.tcl $(SDC_FILES)
+CTS_INPUTS    = $(FLOW_BUILD)/place/hor.odb flow/cts.tcl flow/scan_restitch.tcl flow/reports.tcl flow/settings.tcl $(SDC_FILES)
 GRT_INPUTS    = $(FLOW_BUILD)/cts/hor.odb flow/grt.tcl flow/reports.tcl flow/settings.tcl $(SDC_FILES)
 DRT_INPUTS    = $(FLOW_BUILD)/grt/hor.odb flow/drt.tcl flow/settings.tcl
 SWAP_INPUTS   = $(FLOW_BUILD)/drt/hor.odb flow/swap.tcl flow/swap_apply.tcl flow/rvt.tcl flow/reports.tcl flow/settings.tcl $(SDC_FILES)

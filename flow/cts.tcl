@@ -20,22 +20,38 @@ set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ----------------------------------------------------------------
-# SRAM clock pins off the tree
+# SRAM clock gates off the tree
 # ----------------------------------------------------------------
 
 # The tree builder would put the SRAMs on a tree of their own and clock them
-# early. Their clock pins leave the core_clk net here and join the register
-# tree once it is built.
+# early. Each SRAM clock pin has a clock gate of its own, whose clock input
+# leaves the core_clk net here and joins the register tree once it is built.
 set clock_net [[$block findBTerm core_clk] getNet]
-set sram_pins {}
-foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        dict lappend sram_pins [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+set unloaded   {}
+set sram_pins  {}
+set sram_gates {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+        set gate [$driver getInst]
+        if {[[$gate findITerm CLK] getNet] ne $clock_net} {
+            error "the clock gate [$gate getName] of [$inst getName]/[[$iterm getMTerm] getName] is not on core_clk"
+        }
+        dict lappend sram_pins [$inst getName] [[$iterm getMTerm] getName]
+        dict set sram_gates [$inst getName] [[$iterm getMTerm] getName] $gate
     }
 }
-dict for {sram pins} $sram_pins {
-    foreach pin $pins {
-        [[$block findInst $sram] findITerm $pin] disconnect
+set gate_count [llength [concat {*}[dict values $sram_pins]]]
+if {$gate_count != 35} {
+    error "$gate_count gated SRAM clock pins found, 35 expected"
+}
+dict for {sram gates} $sram_gates {
+    dict for {pin gate} $gates {
+        [$gate findITerm CLK] disconnect
     }
 }
 
@@ -157,7 +173,35 @@ proc clock_driver {iterm} {
 set register_net  [$block findNet "[$clock_net getName]_regs"]
 set register_root [[$register_net getFirstOutput] getInst]
 set tree_report [open $out/register_tree.txt w]
-foreach step {1 2 3} {
+
+# The tree builder hangs the register tree's delay buffers on the port net
+# beside the gated tree's root buffer. Paths between the two trees then share
+# no clock cell, and the derates take the whole spread of both clock paths
+# from their hold and setup slack. The delay chain is fed from the root
+# buffer's output instead, and the steps below take the added delay back.
+set head $register_root
+while {[[$head findITerm A] getNet] ne $clock_net} {
+    set driver [clock_driver [$head findITerm A]]
+    if {$driver eq "" || [[$driver getMaster] getName] ne $clock_buffer} {
+        error "no chain of clock buffers from [$register_root getName] to the clock port"
+    }
+    set head $driver
+}
+set gated_root ""
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && $inst ne $head && [[$inst getMaster] getName] eq $clock_buffer} {
+        lappend gated_root $inst
+    }
+}
+if {[llength $gated_root] != 1} {
+    error "[llength $gated_root] gated tree roots beside the register tree on [$clock_net getName]"
+}
+[$head findITerm A] disconnect
+[$head findITerm A] connect [[$gated_root findITerm Y] getNet]
+estimate_parasitics -placement
+puts $tree_report "[$head getName] fed from [[[$gated_root findITerm Y] getNet] getName]"
+foreach step {1 2 3 4 5 6 7 8} {
     set latencies [register_latencies core_clk means]
     set free {}
     dict for {name times} $latencies {
@@ -184,6 +228,7 @@ foreach step {1 2 3} {
         if {$driver eq "" || [[$driver getMaster] getName] ne $clock_buffer} break
         $input disconnect
         $input connect [[$driver findITerm A] getNet]
+        lappend unloaded [[[$driver findITerm Y] getNet] getName]
     } else {
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] "register_tree_buffer_$step"]
         set net    [odb::dbNet_create $block "register_tree_clock_$step"]
@@ -240,13 +285,16 @@ proc distance_um {inst x y} {
     return [expr {(abs($dx) + abs($dy)) / double($dbu)}]
 }
 
-# Each SRAM is clocked by a buffer 2 um outside its clock pins, fed from the
-# input of the tree buffer whose output arrival is nearest the mean arrival at
-# the registers that write and read the SRAM, at both corners. A far tap costs
-# 0.5 ps for each um of wire added to the tree. Two more passes correct each
-# choice that missed by more than 10 ps by the error seen, and each SRAM keeps
-# the best tap found. The buffers are legalized at once, since a buffer moved
-# later drags the tap's wire and delays every other branch of that net.
+# Each SRAM clock pin is driven by a BUFx12 2 um outside the macro, behind its
+# clock gate, since the gate alone gives the pin's 25 fF over 300 ps of slew
+# at the slow corner. The gate takes its clock from the input of the tree
+# buffer whose output arrival, plus the delay of the gate and buffer, is
+# nearest the mean arrival at the registers that write and read the SRAM, at
+# both corners. A far tap costs 0.5 ps for each um of wire added to the tree.
+# The first pass does not know the gate's delay, so three more passes correct
+# each choice that missed by more than 10 ps by the error seen, and each pin
+# keeps the best tap found. Gate and buffer are legalized at once, since a
+# cell moved later drags the tap's wire and delays every other branch.
 set arrivals [tree_arrivals]
 set latencies [register_latencies core_clk means]
 set targets {}
@@ -258,84 +306,98 @@ dict for {sram pins} $sram_pins {
     }
 }
 
-proc join_sram {sram pins tap} {
-    global block
+proc join_sram {sram pin tap} {
+    global block sram_gates
     set inst   [$block findInst $sram]
-    set name   "${sram}_clock_buffer"
+    set gate   [dict get $sram_gates $sram $pin]
+    set name   "${sram}_${pin}_buffer"
     set buffer [$block findInst $name]
     if {$buffer eq "NULL"} {
-        set box    [[$inst findITerm [lindex $pins 0]] getBBox]
+        set iterm  [$inst findITerm $pin]
+        set box    [$iterm getBBox]
+        set gated  [$iterm getNet]
         set buffer [odb::dbInst_create $block [$tap getMaster] $name]
-        set net    [odb::dbNet_create $block "${sram}_clock"]
+        set net    [odb::dbNet_create $block "${sram}_${pin}_clock"]
         $net setSigType CLOCK
+        $gated setSigType CLOCK
+        $iterm disconnect
+        $iterm connect $net
         [$buffer findITerm Y] connect $net
-        foreach pin $pins {
-            [$inst findITerm $pin] connect $net
-        }
+        [$buffer findITerm A] connect $gated
+
         set macro [$inst getBBox]
         set width [[$tap getMaster] getWidth]
         set gap   [expr {2 * [$block getDbUnitsPerMicron]}]
+        set gate_width [[$gate getMaster] getWidth]
         if {[$box xCenter] - [$macro xMin] < [$macro xMax] - [$box xCenter]} {
             set x [expr {[$macro xMin] - $gap - $width}]
+            set gate_x [expr {$x - $gate_width}]
         } else {
             set x [expr {[$macro xMax] + $gap}]
+            set gate_x [expr {$x + $width}]
         }
         $buffer setLocation $x [$box yCenter]
         $buffer setPlacementStatus PLACED
+        $gate setLocation $gate_x [$box yCenter]
+        $gate setPlacementStatus PLACED
     } else {
-        [$buffer findITerm A] disconnect
+        [$gate findITerm CLK] disconnect
     }
-    [$buffer findITerm A] connect [[$tap findITerm A] getNet]
+    [$gate findITerm CLK] connect [[$tap findITerm A] getNet]
 }
 
 set corrections {}
 set best_taps {}
 set report [open $out/sram_clocks.txt w]
-foreach pass {1 2 3} {
+foreach pass {1 2 3 4} {
     dict for {sram pins} $sram_pins {
-        if {[dict exists $best_taps $sram] && [lindex [dict get $best_taps $sram] 1] <= 10} continue
-        set box [[[$block findInst $sram] findITerm [lindex $pins 0]] getBBox]
-        set best ""
-        dict for {buffer times} $arrivals {
-            set cost [expr {0.5 * [distance_um $buffer [$box xCenter] [$box yCenter]]}]
-            foreach corner $corners {
-                set predicted [dict get $arrivals $buffer $corner]
-                if {[dict exists $corrections $sram]} {
-                    set predicted [expr {$predicted + [dict get $corrections $sram $corner]}]
+        foreach pin $pins {
+            set key [list $sram $pin]
+            if {[dict exists $best_taps $key] && [lindex [dict get $best_taps $key] 1] <= 10} continue
+            set box [[[$block findInst $sram] findITerm $pin] getBBox]
+            set best ""
+            dict for {buffer times} $arrivals {
+                set cost [expr {0.5 * [distance_um $buffer [$box xCenter] [$box yCenter]]}]
+                foreach corner $corners {
+                    set predicted [dict get $arrivals $buffer $corner]
+                    if {[dict exists $corrections $key]} {
+                        set predicted [expr {$predicted + [dict get $corrections $key $corner]}]
+                    }
+                    set cost [expr {$cost + abs($predicted - [dict get $targets $sram $corner])}]
                 }
-                set cost [expr {$cost + abs($predicted - [dict get $targets $sram $corner])}]
+                if {$best eq "" || $cost < $best_cost} {
+                    set best $buffer
+                    set best_cost $cost
+                }
             }
-            if {$best eq "" || $cost < $best_cost} {
-                set best $buffer
-                set best_cost $cost
-            }
+            dict set taps $key $best
+            join_sram $sram $pin $best
         }
-        dict set taps $sram $best
-        join_sram $sram $pins $best
     }
     detailed_placement
     estimate_parasitics -placement
 
     puts $report "pass $pass"
-    dict for {sram tap} $taps {
-        set arrival [pin_arrival "$sram/[lindex [dict get $sram_pins $sram] 0]" core_clk]
+    dict for {key tap} $taps {
+        lassign $key sram pin
+        set arrival [pin_arrival "$sram/$pin" core_clk]
         set miss 0
         foreach corner $corners {
-            dict set corrections $sram $corner [expr {[dict get $arrival $corner] - [dict get $arrivals $tap $corner]}]
+            dict set corrections $key $corner [expr {[dict get $arrival $corner] - [dict get $arrivals $tap $corner]}]
             set miss [expr {max($miss, abs([dict get $arrival $corner] - [dict get $targets $sram $corner]))}]
         }
-        if {![dict exists $best_taps $sram] || $miss < [lindex [dict get $best_taps $sram] 1]} {
-            dict set best_taps $sram [list $tap $miss]
+        if {![dict exists $best_taps $key] || $miss < [lindex [dict get $best_taps $key] 1]} {
+            dict set best_taps $key [list $tap $miss]
         }
-        puts $report [format "  %-36s from %-34s slow %6.1f for %6.1f  fast %6.1f for %6.1f" $sram [$tap getName] \
+        puts $report [format "  %-36s %-4s from %-34s slow %6.1f for %6.1f  fast %6.1f for %6.1f" $sram $pin [$tap getName] \
             [dict get $arrival slow] [dict get $targets $sram slow] [dict get $arrival fast] [dict get $targets $sram fast]]
     }
 }
 close $report
 
-dict for {sram best} $best_taps {
-    if {[lindex $best 0] ne [dict get $taps $sram]} {
-        join_sram $sram [dict get $sram_pins $sram] [lindex $best 0]
+dict for {key best} $best_taps {
+    if {[lindex $best 0] ne [dict get $taps $key]} {
+        join_sram {*}$key [lindex $best 0]
     }
 }
 
@@ -360,6 +422,48 @@ estimate_parasitics -placement
 # early or twice late, and never back.
 set balance_limit 20
 set ports [port_registers]
+
+# Clock buffers below a net, and flip-flops clocked below it
+proc buffers_below {net} {
+    global clock_buffer
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] getName] ne $clock_buffer} continue
+            dict set found $inst 1
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} { lappend nets $output }
+        }
+    }
+    return $found
+}
+
+proc flops_below {net} {
+    global clock_buffer
+    set count 0
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal]} continue
+            if {[[$inst getMaster] getName] eq $clock_buffer} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend nets $output }
+            } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+# A late group takes its new tap from its own tree, the register tree or the
+# gated one, so that its paths to its neighbours keep their common clock path.
+set register_buffers [dict merge [dict create $head 1] [buffers_below [[$head findITerm Y] getNet]]]
 
 proc group_offset {members latencies means corner} {
     set values [lmap member $members { expr {[dict get $latencies $member $corner] - [dict get $means $corner]} }]
@@ -424,7 +528,15 @@ foreach round {1 2 3 4 5 6} {
         set before [expr {[dict exists $moved $key] ? [dict get $moved $key] : {}}]
         if {[llength $before] && ([lindex $before 0] != $late || [llength $before] >= 2 + !$late)} continue
 
-        if {$kind eq "gate"} {
+        # An early gate whose port registers are a small part of its load gets
+        # the buffer behind it, for those registers alone, since a buffer in
+        # front would delay all its other registers against their neighbours.
+        set behind_gate 0
+        if {$kind eq "gate" && !$late} {
+            set gate_net [[[$block findInst $owner] findITerm GCLK] getNet]
+            set behind_gate [expr {2 * [llength $members] < [flops_below $gate_net]}]
+        }
+        if {$kind eq "gate" && !$behind_gate} {
             set loads [list [[$block findInst $owner] findITerm CLK]]
         } else {
             set loads [lmap member $members { [$block findInst $member] findITerm CLK }]
@@ -456,6 +568,7 @@ foreach round {1 2 3 4 5 6} {
             set best ""
             dict for {buffer times} $arrivals {
                 if {[dict get $times leaf] || [dict get $times slow] >= [dict get $arrivals $driver slow]} continue
+                if {[dict exists $register_buffers $buffer] != [dict exists $register_buffers $driver]} continue
                 set cost [expr {0.5 * [distance_um $buffer $x $y]}]
                 set miss 0
                 foreach corner $corners {
@@ -510,6 +623,13 @@ close $balance_report
 
 
 # ----------------------------------------------------------------
+# Scan chains in tree order
+# ----------------------------------------------------------------
+
+source flow/scan_restitch.tcl
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------
 # Port budgets on the built tree
 # ----------------------------------------------------------------
 
@@ -536,9 +656,12 @@ repair_timing -setup -repair_tns 100
 # checked with the same 8 ps uncertainty, so hold is repaired with a margin.
 # The kit's delay cells, which the general don't-use list bars with the other
 # weak cells, are let in for this: one of them replaces a chain of buffers.
+# A delay cell may not take a load's setup slack below 40 ps, so that hold
+# delay goes on the short branches at the end points rather than into a cone
+# shared with the worst setup paths.
 set delay_cells [get_lib_cells */HB*_ASAP7_75t_$vt_main]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin 40
 set_dont_use $delay_cells
 
 detailed_placement
@@ -678,8 +801,6 @@ check_supplies
 
 check_constraints
 
-write_db $out/$design.odb
-
 # ----------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------
@@ -691,3 +812,13 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -corner fast \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/hold.txt
 tee -quiet -file $out/cells.txt {report_cell_usage -verbose}
+
+# Cells left without a load by the register tree and the new chains
+foreach name [lsort -unique $unloaded] {
+    remove_unloaded [$block findNet $name]
+}
+set summary [open $out/summary.txt a]
+puts $summary [format "%-44s %6d" "cells without a load removed" $restitch_removed]
+close $summary
+
+write_db $out/$design.odb

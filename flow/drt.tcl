@@ -34,7 +34,7 @@ check_supplies
 # Detailed route
 # ----------------------------------------------------------------
 
-set_thread_count 8
+set_thread_count 12
 set_routing_layers -signal $signal_layers -clock $clock_layers
 tee -variable route_log [list detailed_route \
     -output_drc           $out/drc.rpt \

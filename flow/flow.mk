@@ -81,12 +81,16 @@ layout-picture: $(FLOW_BUILD)/place/hor.png
 $(FLOW_BUILD)/place/hor.png: $(FLOW_BUILD)/place/hor.odb flow/picture.tcl
 	$(FLOW_ENV) xvfb-run -a openroad -no_splash -gui -exit flow/picture.tcl > $(FLOW_BUILD)/place/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/place/picture.log; exit 1; }
 
-check-floorplan: $(FLOW_BUILD)/place/hor.odb
+# The chains are checked as the clock-tree stage stitches them again. CI stops
+# at placement, so it checks the chains of the placement stitch.
+FLOORPLAN_ODB ?= $(FLOW_BUILD)/cts/hor.odb
+
+check-floorplan: $(FLOORPLAN_ODB)
 	$(FLOW_ENV) HOR_ODB=$< openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must fail on a copy with a macro turned away from its channel, a
 # record pin moved to the south edge and a cell placed in the notch.
-check-floorplan-fails: $(FLOW_BUILD)/place/hor.odb
+check-floorplan-fails: $(FLOORPLAN_ODB)
 	$(FLOW_ENV) HOR_ODB=$< HOR_BROKEN=$(FLOW_BUILD)/broken/hor.odb openroad -no_splash -exit tests/cases/break_floorplan.tcl
 	@if $(FLOW_ENV) HOR_ODB=$(FLOW_BUILD)/broken/hor.odb openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/broken/check.log 2>&1; then \
 	    echo "check_floorplan passed a broken floorplan"; exit 1; fi
@@ -103,6 +107,7 @@ check-floorplan-fails: $(FLOW_BUILD)/place/hor.odb
 # compares the locked limits first (its lock check). The stages stop on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an
 # unconnected supply.
-ci-flow: place check-floorplan check-floorplan-fails
+ci-flow: place
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails FLOORPLAN_ODB=$(FLOW_BUILD)/place/hor.odb
 	signoff run signoff/hor.toml --early $(FLOW_BUILD)/place/hor.odb --out $(EARLY_OUT)
 	signoff run signoff/hor_eco.toml --early $(FLOW_BUILD)/place/hor.odb --out $(EARLY_OUT)-eco

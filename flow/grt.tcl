@@ -68,11 +68,12 @@ repair_timing -setup -repair_tns 100
 # Hold takes the kit's delay cells, as after the tree. Its margin is 15 ps:
 # with 10, extraction after detailed routing left two endpoints at -1.8 and
 # -1.5 ps at FF. Legalizing the new cells and routing again took up to
-# 12 ps back, so a second round repairs what that left.
+# 12 ps back, so a second round repairs what that left. As after the tree,
+# a delay cell may not take a load's setup slack below 40 ps.
 set delay_cells [get_lib_cells */HB*_ASAP7_75t_$vt_main]
 unset_dont_use $delay_cells
 foreach round {1 2} {
-    repair_timing -hold -hold_margin 15
+    repair_timing -hold -hold_margin 15 -setup_margin 40
     settle $out/congestion_timing.txt
 }
 set_dont_use $delay_cells

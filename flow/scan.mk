@@ -8,7 +8,7 @@
 
 SCAN_BUILD   ?= build/scan
 SCAN_NETLIST ?= $(FLOW_BUILD)/final/hor.v
-SCAN_REPORT  ?= $(FLOW_BUILD)/place/scan_chains.txt
+SCAN_REPORT  ?= $(FLOW_BUILD)/cts/scan_chains.txt
 SCAN_ODB     ?= $(FLOW_BUILD)/place/hor.odb
 SCAN_TIMEOUT ?= 900
 SCAN_MODELS   = $(FLOW_HOME)/platforms/asap7/verilog/stdcell

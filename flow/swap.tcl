@@ -40,8 +40,10 @@ set ::clock_tree_built 1
 # ----------------------------------------------------------------
 
 # A cell is swapped only where its setup slack at both corners exceeds
-# 100 ps, which the RVT twin, some 25% slower, cannot use up.
-set margin       2.0
+# 100 ps, which the RVT twin, some 25% slower, cannot use up. Hold is brought
+# to 10 ps at FF: the 6 ps that a parent's flat timing takes, and 4 ps for
+# the difference between this estimate and the sign-off's extraction.
+set margin       10.0
 set setup_needed 100.0
 set swaps        {}
 
