@@ -143,10 +143,38 @@ foreach inst [concat {*}$chains] {
     lappend unloaded [[$input getNet] getName]
     $input disconnect
 }
+
+# The port buffers stay: a chain starts behind the buffer of its scan_in port
+# and ends at the buffer of its scan_out port, where there is one.
+proc port_buffer {net direction} {
+    if {$direction eq "input"} {
+        set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            return [[lindex $loads 0] getInst]
+        }
+    } else {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return [$driver getInst]
+        }
+    }
+    return ""
+}
+
+set chain_ends {}
 for {set chain 0} {$chain <= $restitch_chains} {incr chain} {
-    set port [$restitch_block findBTerm "scan_out\[$chain\]"]
-    lappend unloaded [[$port getNet] getName]
-    $port disconnect
+    set port   [$restitch_block findBTerm "scan_out\[$chain\]"]
+    set buffer [port_buffer [$port getNet] output]
+    if {$buffer ne ""} {
+        set input [$buffer findITerm A]
+        lappend unloaded [[$input getNet] getName]
+        $input disconnect
+        lappend chain_ends $input
+    } else {
+        lappend unloaded [[$port getNet] getName]
+        $port disconnect
+        lappend chain_ends $port
+    }
 }
 
 set report [open $out/scan_chains.txt w]
@@ -157,6 +185,10 @@ foreach members $chains {
         error "scan chain $chain has no flop"
     }
     set net [[$restitch_block findBTerm "scan_in\[$chain\]"] getNet]
+    set buffer [port_buffer $net input]
+    if {$buffer ne ""} {
+        set net [[$buffer findITerm Y] getNet]
+    }
     foreach inst $members {
         [$inst findITerm SI] connect $net
         set output [$inst findITerm QN]
@@ -166,7 +198,7 @@ foreach members $chains {
             $output connect $net
         }
     }
-    [$restitch_block findBTerm "scan_out\[$chain\]"] connect $net
+    [lindex $chain_ends $chain] connect $net
     if {[regexp {first_stage} [[lindex $members end] getName]]} {
         error "scan chain $chain ends on the synchronizer stage [[lindex $members end] getName]"
     }
