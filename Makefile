@@ -83,8 +83,18 @@ ci-function:
 BASE_CHECKS = gds views xprop xprop-fails model-test check-floorplan check-floorplan-fails lef-notch-test \
               check-vt-mix check-vt-mix-fails scan-shift scan-shift-fails \
               hits-carry hits-carry-fails port-reset-mutant port-reset-mutant-fails sram-gates sram-gates-fails gate-mutants gate-mutants-fails rate-uneven \
-              hold-cells
-ECO_CHECKS  = eco eco-checks compare-macros compare-macros-fails compare-clock-wires compare-clock-wires-fails
+              hold-cells-base hold-cells-fails
+ECO_CHECKS  = eco eco-checks compare-macros compare-macros-fails compare-clock-wires compare-clock-wires-fails \
+              hold-cells-eco
+
+.PHONY: hold-cells-base hold-cells-eco
+
+# Hold delay cells of each revision by end-point kind
+hold-cells-base: $(FLOW_BUILD)/final/hor.odb
+	$(MAKE) --no-print-directory hold-cells HOLD_NAME=base
+
+hold-cells-eco: eco
+	$(MAKE) --no-print-directory hold-cells HOLD_ODB=$(ECO_BUILD)/final/hor.odb HOLD_NAME=eco
 
 .PHONY: eco-checks release
 

@@ -237,14 +237,18 @@ added, resized or moved.
 7 Scan
 ======
 
-The block has 16 scan chains, stitched by location after placement. The
-chains are listed in the following table, with their lengths in the
-placement of the frozen RTL.
+The block has 16 scan chains. They are stitched by location after
+placement and stitched again in clock-tree order once the tree is built,
+so that neighbours on a chain share a clock leaf or the buffer above it.
+The chains are listed in the following table, with their lengths in
+release 1.1. In release 1.0 the core_clk chains held 593 or 594
+flip-flops. The order of the flip-flops on each chain is given by the
+netlist view.
 
 =========  ==========  ===================================  ============
 Chains     Clock       Ports                                Flip-flops
 =========  ==========  ===================================  ============
-0 to 14    core_clk    ``scan_in[k]``, ``scan_out[k]``      593 or 594
+0 to 14    core_clk    ``scan_in[k]``, ``scan_out[k]``      598 or 599
 15         hclk        ``scan_in[15]``, ``scan_out[15]``    61
 =========  ==========  ===================================  ============
 
