@@ -608,7 +608,9 @@ parent and 4 ps for the difference between the flow's extraction and
 sign-off's, which was under 0.1 ps in release 1.0. The hold repair after
 the tree and after global route keeps its margins of 10 and 15 ps, which
 cover the change that detailed routing brings (up to 9 ps in release
-1.0). Cells and nets are derated by
+1.0). It may not take a load's setup slack below 40 ps, so that its delay
+cells go on the short branch at the end point rather than into a cone
+shared with the worst setup paths. Cells and nets are derated by
 5% early and late, and the SRAM masters by 10%, since they have a typical
 view only. ``core_rst_n`` is asynchronous and gets the same bound as the
 crossings. LVT is the main cell flavour and SLVT serves repair only, at

@@ -47,17 +47,23 @@ set margin       10.0
 set setup_needed 100.0
 set swaps        {}
 
+# The pins of every path are read before any slack or swap, since a found
+# path points at timing data that a later query or a swap replaces (the
+# timer stopped on an assertion in Path::prevArc).
 proc find_swaps {mode} {
     global corners margin setup_needed swaps out
     timing_summary $out/summary.txt "$mode mode, routed, before the swaps"
     foreach round {1 2 3 4 5 6 7 8} {
         set changed 0
         foreach corner $corners {
+            set chosen {}
+            set paths  {}
             foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
                                   -group_path_count 200 -endpoint_path_count 1] {
-                set points [lreverse [get_property $path_end points]]
-                foreach point $points {
-                    set pin  [get_property $point pin]
+                lappend paths [lmap point [lreverse [get_property $path_end points]] { get_property $point pin }]
+            }
+            foreach pins $paths {
+                foreach pin $pins {
                     set inst [$pin instance]
                     if {$inst eq "NULL" || [get_property $pin direction] ne "output"} continue
                     set name   [get_full_name $inst]
@@ -65,14 +71,17 @@ proc find_swaps {mode} {
                     if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} continue
                     if {[get_property $pin slack_max] < $setup_needed} continue
                     if {[[ord::get_db] findMaster $twin] eq "NULL"} continue
-                    replace_cell $name $twin
-                    if {[lindex [split [get_full_name [[get_cells $name] cell]] /] end] ne $twin} {
-                        error "$name kept its master $master"
-                    }
-                    dict set swaps $name $twin
-                    incr changed
+                    dict set chosen $name $twin
                     break
                 }
+            }
+            dict for {name twin} $chosen {
+                replace_cell $name $twin
+                if {[lindex [split [get_full_name [[get_cells $name] cell]] /] end] ne $twin} {
+                    error "$name kept its master"
+                }
+                dict set swaps $name $twin
+                incr changed
             }
         }
         if {!$changed} break
