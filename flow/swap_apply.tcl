@@ -17,6 +17,11 @@ foreach line [split [read $file] \n] {
     if {[string match #* $line] || [string trim $line] eq ""} continue
     lassign $line name twin
     set inst [$block findInst $name]
+
+    # The list holds the timer's names, in which the database escapes brackets
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ {\[} ] {\]}} $name]]
+    }
     if {$inst eq "NULL"} {
         error "swap of $name: no such instance"
     }
