@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------
-# fix.tcl    Hold repair on the routed design
+# fix.tcl    Slew repair on the routed design
 # ----------------------------------------------------------------
 
 source flow/settings.tcl
@@ -83,11 +83,14 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------
-# Hold repair
+# Slew repair
 # ----------------------------------------------------------------
 
-# Every cell in place is locked, so that legalization moves only the new
-# delay cells.
+# Extraction of the routed wires put the far loads of a long net of 44 loads
+# at 329 ps of slew at SS and 335 ps at FF, over the 320 ps limit, where the
+# global-route estimate had met it with a 20% margin. Such nets get buffers
+# here, with a 10% margin on the extracted wires. Every cell in place is
+# locked, so that legalization moves only the new buffers.
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -102,11 +105,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# The margin covers the change that rerouting the split nets brings.
-set delay_cells [get_lib_cells */HB*_ASAP7_75t_$vt_main]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5
-set_dont_use $delay_cells
+repair_design -slew_margin 10 -cap_margin 10
 
 set added {}
 foreach inst [$block getInsts] {
@@ -273,7 +272,7 @@ read_parasitics $out/$design.spef
 timing_summary $out/summary.txt "after repair and route"
 
 set summary [open $out/summary.txt a]
-puts $summary [format "%-28s %10d" "delay cells added"      [llength $added]]
+puts $summary [format "%-28s %10d" "buffers added"          [llength $added]]
 puts $summary [format "%-28s %10d" "spacer cells removed"   [llength $cleared]]
 puts $summary [format "%-28s %10d" "nets rerouted"          [dict size $rerouted]]
 puts $summary [format "%-28s %10d" "nets with changed wire" $changed]
