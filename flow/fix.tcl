@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------
-# fix.tcl    Slew repair on the routed design
+# fix.tcl    Hold repair on the routed design
 # ----------------------------------------------------------------
 
 source flow/settings.tcl
@@ -83,14 +83,11 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------
-# Slew repair
+# Hold repair
 # ----------------------------------------------------------------
 
-# Extraction of the routed wires put the far loads of a long net of 44 loads
-# at 329 ps of slew at SS and 335 ps at FF, over the 320 ps limit, where the
-# global-route estimate had met it with a 20% margin. Such nets get buffers
-# here, with a 10% margin on the extracted wires. Every cell in place is
-# locked, so that legalization moves only the new buffers.
+# Every cell in place is locked, so that legalization moves only the new
+# delay cells.
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -105,7 +102,11 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-repair_design -slew_margin 10 -cap_margin 10
+# The margin covers the change that rerouting the split nets brings.
+set delay_cells [get_lib_cells */HB*_ASAP7_75t_$vt_main]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5
+set_dont_use $delay_cells
 
 set added {}
 foreach inst [$block getInsts] {
@@ -272,7 +273,7 @@ read_parasitics $out/$design.spef
 timing_summary $out/summary.txt "after repair and route"
 
 set summary [open $out/summary.txt a]
-puts $summary [format "%-28s %10d" "buffers added"          [llength $added]]
+puts $summary [format "%-28s %10d" "delay cells added"      [llength $added]]
 puts $summary [format "%-28s %10d" "spacer cells removed"   [llength $cleared]]
 puts $summary [format "%-28s %10d" "nets rerouted"          [dict size $rerouted]]
 puts $summary [format "%-28s %10d" "nets with changed wire" $changed]
