@@ -28,18 +28,29 @@ Clock         Functional   Scan shift   Pin         Relation
 
 The insertion delay from each clock pin to the mean of its port
 registers is given in the following table, in picoseconds, from the
-routed base revision (run 13). The late change keeps the clock tree as
-routed, so its figures are the same.
+routed base revision of release 1.1 (run 16) and of release 1.0 (run 13,
+whose late change keeps the same tree).
 
-============  ======  =======  ======
-Clock         SS      TT       FF
-============  ======  =======  ======
-``core_clk``  395.9   290.4    231.2
-``hclk``      92.9    67.8     53.3
-============  ======  =======  ======
+============  =========  ======  ======  ======
+Clock         Release    SS      TT      FF
+============  =========  ======  ======  ======
+``core_clk``  1.1        367.9   270.9   216.2
+``core_clk``  1.0        395.9   290.4   231.2
+``hclk``      1.1        83.3    61.2    48.6
+``hclk``      1.0        92.9    67.8    53.3
+============  =========  ======  ======  ======
 
-The port registers of ``core_clk`` lie within 25.2 ps of that mean and
-those of ``hclk`` within 2.3 ps, at every corner.
+In release 1.1 the port registers of ``core_clk`` lie within 40.6 ps of
+that mean at SS, 28.8 ps at TT and 22.1 ps at FF, and those of ``hclk``
+within 1.4 ps. The ``core_clk`` insertion delay is 28 ps shorter at SS
+than in release 1.0, because the register tree now starts at the gated
+tree's root buffer, so a parent balanced to release 1.0 must take the new
+figures from the release 1.1 timing views.
+
+Every SRAM clock pin is gated inside the block in release 1.1, and each
+SRAM is clocked at the mean arrival of the registers that read and write
+it, as in release 1.0. A parent sees no change of the SRAM clocking at
+the pins.
 
 Both clocks must run while either reset is asserted. Only the register
 bridge crosses between them, inside the block, so the parent needs no
@@ -138,6 +149,10 @@ north-facing edge inside the notch, at its east end on M5. It also
 tightens two budgets of section 5, the descriptor input delay and the
 hit output delay. The revision awaits its owner's approval after netlist
 freeze, so both revisions of the block are delivered.
+
+Release 1.1 has no late change yet. Its ECO route on the release 1.1
+base moved the wire of one clock net, which the late change may not do,
+so the figures of this section are release 1.0's.
 
 The late change is made by a script on the frozen routed database of the
 base revision (the ``eco`` steps of the build). The clock tree stays as routed, with its buffers, clock

@@ -32,6 +32,8 @@ Run   Commit     Stage reached             WNS (ps)  TNS (ps)    Hold (ps)  Over
 13    11c0eec    final, sign-off PASS      +114.4    0           +6.0       0         0      15,737
 14    5720c3a    late change, sign-off     +114.4    0           +6.0       0         0      15,737
 15    e90e1f8    release 1.0, both PASS    +114.4    0           +6.0       0         0      15,737
+16    42fd533    global route              +56.4     0           +14.1      0         \-     \-
+16    42fd533    final, sign-off (OPEN)    +77.9     0           +10.1      0         0      15,429
 ====  =========  ========================  ========  ==========  =========  ========  =====  ===========
 
 Run 05 is the placement of the frozen RTL, the database from which the
@@ -43,7 +45,8 @@ core. Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``07_first_routed_signoff.rst``, ``08_synthesis_names.rst``,
 ``09_signoff.rst``, ``10_routed_hold_eco.rst``,
 ``11_sram_early_clock.rst``, ``12_uneven_rate.rst``,
-``13_signoff.rst``, ``14_late_change.rst`` and ``15_release.rst``. From run 07 on, WNS and hold are the sign-off's where
+``13_signoff.rst``, ``14_late_change.rst``, ``15_release.rst`` and
+``16_release_1_1.rst``. From run 07 on, WNS and hold are the sign-off's where
 it ran, else the final stage's, and hold is the worst of all corners.
 
 Run 10 repaired hold on run 07's routed database with new delay cells and
@@ -63,3 +66,9 @@ as ``hor_eco`` (PASS). Run 15 built both revisions again from an empty
 build folder on a replaced machine by one ``make signoff`` (both PASS,
 every figure equal to runs 13 and 14) and ran both release runs (PASS):
 release 1.0.
+
+Run 16 is release 1.1 of the base revision: SRAM clock gates, chains
+stitched again in clock-tree order and a 10 ps hold target at FF. Power
+fell from 130.5 to 56.0 mW and the hold delay cells from 6,785 to 3,257.
+Its sign-off is OPEN on the slew of one net, and its late change was not
+made again (the ECO route moved a clock wire).

@@ -3,19 +3,19 @@ hor,bench_cycles,16220
 hor,bench_hit_rate,0.9991
 hor,bench_hit_rate_uneven,1
 hor,bench_record_latency,7
-hor,cell_area_um2,8062.84
+hor,cell_area_um2,7753.96
 hor,core_area_um2,30611
 hor,die_area_um2,31371.5
 hor,excepted_endpoints,2236
 hor,exceptions,11
-hor,hold_slack_ns,0.006048
+hor,hold_slack_ns,0.010118
 hor,max_delays_ns,1.176
 hor,period_ns,1.176
-hor,power_mw,130.537
-hor,setup_slack_ns,0.114429
-hor,synth_cells,46866
-hor,timed_endpoints,39088
-hor,wire_length_um,420266
+hor,power_mw,56.0153
+hor,setup_slack_ns,0.077855
+hor,synth_cells,47575
+hor,timed_endpoints,39222
+hor,wire_length_um,425013
 hor_eco,bench_cycles,16220
 hor_eco,bench_hit_rate,0.9991
 hor_eco,bench_hit_rate_uneven,1

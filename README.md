@@ -10,20 +10,70 @@ an L-shaped outline.
 
 ![Routed layout](runs/routed.png)
 
-Release 1.0 holds both revisions, signed off: the base revision (`hor`)
-on the RTL refrozen at commit 11c0eec, and the late change (`hor_eco`),
-made by ECO on the base's routed database. On a replaced build machine,
-one `make signoff` on a clean checkout built both from an empty build
-folder, ran the project's own checks and ended with `SIGNOFF PASS hor: 29
-passed` and `SIGNOFF PASS hor_eco: 30 passed`; `make release` then
-passed both revisions at the release bars, each figure equal to the
-record of runs 13 and 14 (run 15, build inputs of commit e90e1f8).
+Release 1.1 holds both revisions: the base revision (`hor`) on the RTL
+frozen for release 1.1 at commit 9508ac3, and the late change
+(`hor_eco`), made by ECO on the base's routed database. It keeps the
+function, pins, outline and budgets of release 1.0 and recovers power and
+area: each of the 35 SRAM clock pins has its own clock gate, the scan
+chains are stitched again in clock-tree order, and the hold repair keeps
+a margin for a parent's flat timing. Release 1.1 is not signed off: the
+base's sign-off ends `SIGNOFF OPEN hor` on the slew of one net, and the
+late change has not been made again on the new base (both listed below).
+The figures below come from run 16, on the build inputs of commit
+42fd533. Release 1.0 (commit c601c97) stays as released and signed off.
+
+## Release 1.1
+
+| Figure | Release 1.0 (run 13) | Release 1.1 (run 16) | Goal or limit |
+|---|---|---|---|
+| Power, workload at TT | 130.5 mW, 121.0 in the SRAMs | 56.0 mW, 46.8 in the SRAMs | at most 70 mW |
+| Hold slack, worst of modes and corners | +6.0 ps (FF) | +10.1 ps (FF); +35.0 SS, +20.8 TT | at least 6 ps |
+| Setup slack, SS / TT / FF | +114.4 / +318.4 / +390.7 ps | +77.9 / +320.1 / +382.4 ps | 0 |
+| Hold delay cells, routed | 6,785 (4,147 reach scan inputs) | 3,257 (437 reach scan inputs) | at most half of release 1.0's |
+| Cells after routing, cell area | 59,310, 8,062.8 um2 | 56,367, 7,754.0 um2 | |
+| Port-register skew, core_clk | 25.2 ps | 40.6 ps | sign-off 58.8 ps; own aim 30 ps (missed) |
+| Insertion delay at the port registers, SS / TT / FF | 395.9 / 290.4 / 231.2 ps | 367.9 / 270.9 / 216.2 ps | as near release 1.0 as the tree allows |
+| Clock slew at TT | 37.8 ps | 38.3 ps | 60 ps |
+| Static IR drop | 2.10% | 0.89% | 3% |
+| Wire length | 420,266 um | 425,013 um | |
+| Record latency, hit rate, uneven blocks | 7, 0.9991, 1.0000 | 7, 0.9991, 1.0000 | 8, 0.99, 0.99 |
+| Slew, worst pin | 0.282 ns | 0.329 ns SS, 0.335 ns FF (one net, open) | 0.32 ns |
+
+What changed: each SRAM clock pin has its own `ICGx1`, enabled from
+registers by a superset of its port's access (RTL frozen again at commit
+9508ac3; specification, sections 6.4 and 12; review cases P1 to P3 and
+G1 to G8); the clock-tree stage joins each gate and its `BUFx12` at the
+SRAM's registers' mean, feeds the register tree from the gated tree's
+root and stitches the chains again in tree order before its hold repair;
+hold repair keeps 40 ps of setup, and the RVT swap aims at 10 ps of hold
+at FF. `runs/16_release_1_1.rst` has the causes, the hold cells by end
+point, the paths (`runs/16_paths.txt`) and what failed.
+
+`signoff run signoff/hor.toml --record` on a clean checkout of commit
+42fd533 (run 16) ended `SIGNOFF OPEN hor (not signed off): 27 passed;
+open: electrical`, with both new goals met. Open items of release 1.1:
+
+- The far loads of one net of 44 loads see 0.329 ns of slew at SS and
+  0.335 ns at FF after extraction, against 0.32 ns (listed in
+  `signoff/pending`). A routed repair stage cleared it but left a layout
+  whose SPEF the final stage could not read, and was taken out.
+- The late change (`hor_eco`) was not made again: the ECO route on the
+  release 1.1 base moved the wire of one clock net without a non-default
+  rule (`port_balance_clock_29`), which the late change may not do. Its
+  record and views are release 1.0's (listed in `signoff/pending`).
+- `make signoff` and `make release` were not run as whole targets, and no
+  release run was made. The base's own checks ran on the release 1.1
+  build (scan shift of all 16 chains, Vt mix, LEF notch test, hold cell
+  count, floorplan and scan rules, formal checks), each with its failing
+  case.
+- The port registers spread to 40.6 ps at SS, over the project's 30 ps
+  aim, and setup at SS is 36.5 ps below release 1.0's.
 
 ## Release 1.0
 
-Release 1.0 is commit c601c97 (tag `v1.0`). Its build inputs are those of
-commit e90e1f8; the commits after that one changed only records and
-documentation.
+Release 1.0 is commit c601c97, and it stays buildable from that commit.
+Its build inputs are those of commit e90e1f8; the commits after that one
+changed only records and documentation. The section below is its record.
 
 | Revision | What it is | Sign-off | Release run | Record |
 |---|---|---|---|---|
@@ -39,7 +89,7 @@ and what differs between the revisions; `runs/14_late_change.rst` the
 late change's instance count, clock comparison and timing, and
 `runs/15_release.rst` the release runs.
 
-## Targets and results
+## Targets and results, release 1.0
 
 Each figure names the run that made it and the commit of its inputs. Run 15
 rebuilt both revisions from an empty build folder and repeated every
@@ -70,7 +120,7 @@ IR drop, which take the SRAMs' power from the specification.
 | Line and branch coverage | 90% each | 100%, 100% | run 13, 11c0eec |
 | Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 | run 13, 1ddd83f |
 
-## Late change (`hor_eco`)
+## Late change (`hor_eco`), release 1.0
 
 The second revision moves the hit link's 66 pins from the east edge to
 the notch floor (M5, x 162.78 to 176.60 um) and tightens the descriptor
@@ -98,29 +148,29 @@ SDC), and the LEF notch test passes on both.
 
 | Item | State |
 |---|---|
-| Specification, interface, integration notes, review table | written in `doc/` |
+| Specification, interface, integration notes, review table | written in `doc/`; release 1.1's changes in the specification, sections 6.4, 6.5, 9.5 and 12, and review cases P1 to P3, G1 to G8 |
 | Ordering models | both clean within five minutes (`make model`), five faulty variants with traces in `model/counterexamples/` |
-| RTL | refrozen at 11c0eec (first frozen at b9a0d1c); the changes and their reasons are in the specification, section 12 |
-| Testbench | 12 runs in about 5 s, all pass |
-| Function sign-off (lock, design, bench, coverage, mutants, gatesim) | passes |
-| Base revision | SIGNOFF PASS, 28 checks (run 13); 29 with the record compared, and the release run, in run 15 |
-| Late change (`hor_eco`) | SIGNOFF PASS, 29 checks (run 14); 30 with the record compared, and the release run, in run 15 |
-| Release 1.0 | both revisions signed off and their release runs passed (run 15) |
+| RTL | frozen for release 1.1 at 9508ac3 (before: 11c0eec, first b9a0d1c); the changes and their reasons are in the specification, section 12 |
+| Testbench | the release 1.0 bench, unchanged: 12 runs, all pass |
+| Function sign-off (lock, design, bench, coverage, mutants, gatesim) | passes; the mutants check leaves two mutants of the read gate enable, proved equal at the ports by `gate-mutants` |
+| Base revision, release 1.1 | SIGNOFF OPEN, 27 passed, open: electrical (run 16, recorded) |
+| Late change, release 1.1 | not made: its ECO route moved a clock wire |
+| Release 1.0 | both revisions signed off and their release runs passed (run 15, commit c601c97) |
 
-Nothing is listed in `signoff/pending`. Open, but not a miss of a check:
+`signoff/pending` lists the two open items of release 1.1. Also open, but
+not a miss of a check:
 
+- The port registers of release 1.1 spread to 40.6 ps at SS, over the
+  project's aim of 30 ps (sign-off's limit is 58.8 ps), and their mean
+  arrival is 28 ps earlier than release 1.0's.
 - The clock-tree step that balances port registers foresees a move of a
-  small group badly: the four reset-synchronizer flip-flops were left
-  35 ps late on the clock-tree estimate, since moving them up the tree
-  put them 45 ps early. The routed design has them within 25.2 ps.
-- The late change's detailed route lifts the clock nets' double-spacing
-  rule for its own route and puts it back. The cause of the 460 clock
-  spacing faults that the router showed on the routed database read
-  again (run 10) is read from the router's source: it drops the taper
-  mark of the segments drawn at LEF spacing beside pins when it loads
-  existing wiring, and then judges them at double spacing (run 14's
-  record). A rerun that counts the faults against those segments one by
-  one was not made.
+  small group badly (release 1.0: the reset-synchronizer flip-flops were
+  left 35 ps late on the clock-tree estimate, 25.2 ps after routing).
+- The cause of the 460 clock spacing faults that the router showed on a
+  routed database read again (run 10) is read from the router's source,
+  not counted segment by segment (run 14's record).
+- The routed slew repair stage left a layout whose extracted SPEF the
+  final stage could not annotate; the cause was not found.
 
 ## Own checks
 
@@ -139,6 +189,9 @@ fail on a broken input in its `-fails` target.
 | Macros keep place and orientation in the late change | `compare-macros` | a copy with one macro moved by a site |
 | Clock nets' wires unchanged in the late change | `compare-clock-wires` | a copy with one clock wire lengthened |
 | HITS snapshot across a carry of bit 32, formal (SymbiYosys) | `hits-carry` | a live high word, a dropped carry |
+| Each SRAM clock pin pulses only in cycles its port may use and at every access, formal (SymbiYosys) | `sram-gates` | a gate forced open (lane, index), a gate narrowed (lane, boundary), a test enable tied low |
+| The two surviving mutants of the read gate enable drive the lane's ports and SRAM inputs as the design does, formal (SymbiYosys) | `gate-mutants` | a read gate blind to grants, a read gate blind to the prefetch head |
+| Hold delay cells of each revision by end-point kind | `hold-cells-base`, `hold-cells-eco` | a missing database, a hold cell with its output open |
 
 Skew and insertion delay at the port registers are measured by the
 sign-off's `clocks` check, so no own script repeats it; each flow stage
@@ -153,19 +206,21 @@ The test command, which CI runs, is:
     make ci
 
 It lints the RTL, runs the four-state reset check and its failing case,
-the reference model's tests, the HITS proof and its failing cases, the
-function sign-off (lock, design, bench, coverage, mutants), and the flow
-through placement with the floorplan check and the early sign-off.
+the reference model's tests, the three formal checks and their failing
+cases, and the function sign-off (lock, design, bench, coverage,
+mutants), and beside them the flow through placement with the floorplan
+check and the early sign-off.
 `make model` runs the ordering models (outside CI). The stages run one by
-one as `make synth floorplan pdn place cts grt drt swap final gds views`,
+one as `make synth floorplan pdn place cts grt drt fix swap final gds views`,
 and the late change's as `make eco` (from the base's final database, with
 its own GDS and views under `build/eco`). `make signoff` builds both
 revisions from a clean checkout, runs the own checks of each and then
 `signoff run` on `signoff/hor.toml` and `signoff/hor_eco.toml` side by
-side (4 h 20 min on 15 cores in run 15, most of it the two detailed
-routes at 8 and 4 threads); `make release` does the same with
-`--release`. `make ci` took 18 min 40 s on a clean clone with an empty
-HOME (run 15), with the flow running beside it.
+side (4 h 20 min on 15 cores in run 15, with the detailed routes at 8
+and 4 threads; they now take 12 threads each); `make release` does the
+same with `--release`. `make ci` took 12 min 27 s on a clean clone of
+commit 3175c54 with an empty HOME, with the flow's global route running
+beside it.
 
 ## Tools
 
