@@ -22,7 +22,7 @@ PINS_INPUTS   = $(ECO_BUILD)/start/hor.odb eco/pins.tcl $(ECO_COMMON) $(ECO_SDC)
 ROUTE_INPUTS  = $(ECO_BUILD)/pins/hor.odb eco/route.tcl eco/reports.tcl flow/settings.tcl
 REPAIR_INPUTS = $(ECO_BUILD)/route/hor.odb eco/hold.tcl $(ECO_COMMON) $(ECO_SDC)
 HOLD_INPUTS   = $(ECO_BUILD)/hold_repair/hor.odb eco/route.tcl eco/reports.tcl flow/settings.tcl
-ECO_FINAL_INPUTS = $(ECO_BUILD)/hold/hor.odb eco/final.tcl flow/settings.tcl flow/rvt.tcl
+ECO_FINAL_INPUTS = $(ECO_BUILD)/hold/hor.odb eco/final.tcl eco/reports.tcl flow/settings.tcl flow/rvt.tcl
 ECO_GDS_INPUTS   = $(ECO_BUILD)/final/hor.def flow/gds.tcl flow/settings.tcl
 ECO_VIEWS_INPUTS = $(ECO_BUILD)/final/hor.odb $(ECO_BUILD)/final/hor.spef flow/views.tcl flow/rvt.tcl flow/settings.tcl $(ECO_SDC)
 

@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/rvt.tcl
+source eco/reports.tcl
 set threads [expr {[info exists ::env(HOR_THREADS)] ? $::env(HOR_THREADS) : 4}]
 load_kit
 read_rvt_libraries
@@ -24,38 +25,7 @@ set block [ord::get_db_block]
 # after filler_placement has placed cells cannot be read back (an MTerm
 # index assertion in read_db).
 set fill_masters [lmap name [list FILLER_ASAP7_75t_$vt_main FILLERxp5_ASAP7_75t_$vt_main] { [ord::get_db] findMaster $name }]
-
-set row_cells {}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax]]
-}
-
-set filled 0
-foreach row [$block getRows] {
-    set box  [$row getBBox]
-    set used [expr {[dict exists $row_cells [$box yMin]] ? [lsort -integer -index 0 [dict get $row_cells [$box yMin]]] : {}}]
-    set x [$box xMin]
-    foreach span [concat $used [list [list [$box xMax] [$box xMax]]]] {
-        lassign $span left right
-        if {$right <= [$box xMin] || $left > [$box xMax]} continue
-        set left [expr {min($left, [$box xMax])}]
-        while {$x < $left} {
-            foreach master $fill_masters {
-                if {$x + [$master getWidth] <= $left} break
-            }
-            if {$x + [$master getWidth] > $left} {
-                error "gap of [expr {$left - $x}] in row [$row getName] is off the site grid"
-            }
-            set inst [odb::dbInst_create $block $master ECO_FILL_[incr filled]]
-            $inst setOrient [$row getOrient]
-            $inst setLocation $x [$box yMin]
-            $inst setPlacementStatus PLACED
-            set x [expr {$x + [$master getWidth]}]
-        }
-        set x [expr {max($x, $right)}]
-    }
-}
+set filled [fill_row_gaps ECO_FILL_ $fill_masters]
 puts "fill cells placed: $filled"
 check_placement -verbose
 

@@ -318,3 +318,44 @@ proc place_in_rows {cells reach} {
     }
     return $removed
 }
+
+# Plain fill in every gap of the rows, with new cells named PREFIX and a
+# number; returns how many were placed. This stands in for
+# filler_placement, since a database written after filler_placement has
+# placed cells where spacers were destroyed cannot be read back (an MTerm
+# index assertion in read_db) or loses instances from its name table.
+proc fill_row_gaps {prefix fill_masters} {
+    set block [ord::get_db_block]
+    set row_cells {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+
+    set filled 0
+    foreach row [$block getRows] {
+        set box  [$row getBBox]
+        set used [expr {[dict exists $row_cells [$box yMin]] ? [lsort -integer -index 0 [dict get $row_cells [$box yMin]]] : {}}]
+        set x [$box xMin]
+        foreach span [concat $used [list [list [$box xMax] [$box xMax]]]] {
+            lassign $span left right
+            if {$right <= [$box xMin] || $left > [$box xMax]} continue
+            set left [expr {min($left, [$box xMax])}]
+            while {$x < $left} {
+                foreach master $fill_masters {
+                    if {$x + [$master getWidth] <= $left} break
+                }
+                if {$x + [$master getWidth] > $left} {
+                    error "gap of [expr {$left - $x}] in row [$row getName] is off the site grid"
+                }
+                set inst [odb::dbInst_create $block $master $prefix[incr filled]]
+                $inst setOrient [$row getOrient]
+                $inst setLocation $x [$box yMin]
+                $inst setPlacementStatus PLACED
+                set x [expr {$x + [$master getWidth]}]
+            }
+            set x [expr {max($x, $right)}]
+        }
+    }
+    return $filled
+}

@@ -9,18 +9,20 @@ SDC_FILES     = $(wildcard constraints/*.sdc)
 CTS_INPUTS    = $(FLOW_BUILD)/place/hor.odb flow/cts.tcl flow/scan_restitch.tcl flow/reports.tcl flow/settings.tcl $(SDC_FILES)
 GRT_INPUTS    = $(FLOW_BUILD)/cts/hor.odb flow/grt.tcl flow/reports.tcl flow/settings.tcl $(SDC_FILES)
 DRT_INPUTS    = $(FLOW_BUILD)/grt/hor.odb flow/drt.tcl flow/settings.tcl
-SWAP_INPUTS   = $(FLOW_BUILD)/drt/hor.odb flow/swap.tcl flow/swap_apply.tcl flow/rvt.tcl flow/reports.tcl flow/settings.tcl $(SDC_FILES)
+FIX_INPUTS    = $(FLOW_BUILD)/drt/hor.odb flow/fix.tcl flow/reports.tcl eco/reports.tcl flow/settings.tcl $(SDC_FILES)
+SWAP_INPUTS   = $(FLOW_BUILD)/fix/hor.odb flow/swap.tcl flow/swap_apply.tcl flow/rvt.tcl flow/reports.tcl flow/settings.tcl $(SDC_FILES)
 FINAL_INPUTS  = $(FLOW_BUILD)/swap/hor.odb flow/final.tcl flow/rvt.tcl flow/reports.tcl flow/settings.tcl $(SDC_FILES)
 GDS_INPUTS    = $(FLOW_BUILD)/final/hor.def flow/gds.tcl flow/settings.tcl
 VIEWS_INPUTS  = $(FLOW_BUILD)/final/hor.odb $(FLOW_BUILD)/final/hor.spef flow/views.tcl flow/rvt.tcl flow/settings.tcl $(SDC_FILES)
 
 VIEWS = $(addprefix $(FLOW_BUILD)/views/,hor.lef hor.v hor.spef hor.sdc hor_slow.lib hor_typ.lib hor_fast.lib)
 
-.PHONY: cts grt drt swap final gds views lef-notch-test final-picture
+.PHONY: cts grt drt fix swap final gds views lef-notch-test final-picture
 
 cts:   $(FLOW_BUILD)/cts/hor.odb
 grt:   $(FLOW_BUILD)/grt/hor.odb
 drt:   $(FLOW_BUILD)/drt/hor.odb
+fix:   $(FLOW_BUILD)/fix/hor.odb
 swap:  $(FLOW_BUILD)/swap/hor.odb
 final: $(FLOW_BUILD)/final/hor.odb
 gds:   $(FLOW_BUILD)/final/hor.gds
@@ -39,7 +41,10 @@ $(FLOW_BUILD)/grt/inputs.sha: $(FLOW_BUILD)/cts/hor.odb flow-stamp
 $(FLOW_BUILD)/drt/inputs.sha: $(FLOW_BUILD)/grt/hor.odb flow-stamp
 	$(call stamp,$(DRT_INPUTS))
 
-$(FLOW_BUILD)/swap/inputs.sha: $(FLOW_BUILD)/drt/hor.odb flow-stamp
+$(FLOW_BUILD)/fix/inputs.sha: $(FLOW_BUILD)/drt/hor.odb flow-stamp
+	$(call stamp,$(FIX_INPUTS),THREADS=12)
+
+$(FLOW_BUILD)/swap/inputs.sha: $(FLOW_BUILD)/fix/hor.odb flow-stamp
 	$(call stamp,$(SWAP_INPUTS))
 
 $(FLOW_BUILD)/final/inputs.sha: $(FLOW_BUILD)/swap/hor.odb flow-stamp
@@ -67,6 +72,15 @@ $(FLOW_BUILD)/grt/hor.odb: $(FLOW_BUILD)/grt/inputs.sha
 $(FLOW_BUILD)/drt/hor.odb: $(FLOW_BUILD)/drt/inputs.sha
 	$(OPENROAD) flow/drt.tcl > $(FLOW_BUILD)/drt/drt.log 2>&1 || { tail -40 $(FLOW_BUILD)/drt/drt.log; exit 1; }
 	@cat $(FLOW_BUILD)/drt/summary.txt
+
+# Slew repair on the extracted routed wires, with its own route of the
+# nets it splits. The routed wires are extracted in a session of their
+# own, since extraction rewrites the wires in memory and the router would
+# then meet faults on nets that the repair never touched.
+$(FLOW_BUILD)/fix/hor.odb: $(FLOW_BUILD)/fix/inputs.sha
+	$(FLOW_ENV) HOR_FIX_STEP=extract openroad -no_splash -exit flow/fix.tcl > $(FLOW_BUILD)/fix/extract.log 2>&1 || { tail -40 $(FLOW_BUILD)/fix/extract.log; exit 1; }
+	$(FLOW_ENV) HOR_THREADS=12 openroad -no_splash -exit flow/fix.tcl > $(FLOW_BUILD)/fix/fix.log 2>&1 || { tail -40 $(FLOW_BUILD)/fix/fix.log; exit 1; }
+	@cat $(FLOW_BUILD)/fix/summary.txt
 
 # The swaps are found on extracted timing and made on a fresh copy of the
 # routed database, since extraction changes the database in memory.

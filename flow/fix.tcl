@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------
-# fix.tcl    Hold repair on the routed design
+# fix.tcl    Slew repair on the routed design
 # ----------------------------------------------------------------
 
 source flow/settings.tcl
 source flow/reports.tcl
+source eco/reports.tcl
 if {[info exists ::env(HOR_THREADS)]} {
     set threads $::env(HOR_THREADS)
 }
@@ -11,7 +12,9 @@ load_kit
 
 set out $build/fix
 file mkdir $out
-file delete $out/summary.txt
+if {![info exists ::env(HOR_FIX_STEP)]} {
+    file delete $out/summary.txt
+}
 
 read_db $build/drt/$design.odb
 set block [ord::get_db_block]
@@ -20,25 +23,20 @@ set block [ord::get_db_block]
 # Parasitics of the routed design
 # ----------------------------------------------------------------
 
-# Extraction rewrites the wire of every net. It joins the router's segments
-# into trees, changes their end extensions and drops the patches, and the
-# detailed router then meets DRC faults and broken connectivity on nets that
-# the repair never touched. Each wire is copied aside and put back afterwards.
-set routed_wires {}
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set copy [odb::dbWire_create $block]
-    $copy append $wire
-    dict set routed_wires $net $copy
+# Extraction rewrites the wire of every net in memory. It joins the router's
+# segments into trees, changes their end extensions and drops the patches,
+# and a detailed route after it meets DRC faults and broken connectivity on
+# nets that the repair never touched. The routed wires are therefore
+# extracted in a session of their own (HOR_FIX_STEP=extract), and the repair
+# session reads the database as routed with that SPEF.
+if {[info exists ::env(HOR_FIX_STEP)] && $::env(HOR_FIX_STEP) eq "extract"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/routed.spef
+    exit
 }
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/routed.spef
-
-dict for {net copy} $routed_wires {
-    $copy attach $net
+if {![file readable $out/routed.spef]} {
+    error "no extracted SPEF of the routed design in $out"
 }
 
 proc read_parasitics {file} {
@@ -59,6 +57,7 @@ read_parasitics $out/routed.spef
 read_constraints $sdc_func
 read_parasitics $out/routed.spef
 timing_summary $out/summary.txt "routed, before repair"
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $out/electrical_before.txt
 
 set_dont_use $dont_use
 set_wire_parasitics
@@ -83,18 +82,13 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------
-# Hold repair
+# Slew repair
 # ----------------------------------------------------------------
 
-# Every cell in place is locked, so that legalization moves only the new
-# delay cells.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
+# Extraction of the routed wires put the far loads of a long net of 44 loads
+# at 329 ps of slew at SS and 335 ps at FF, over the 320 ps limit, where the
+# global-route estimate had met it with a 20% margin. Such nets get buffers
+# here, with a 10% margin on the extracted wires.
 set existing {}
 foreach inst [$block getInsts] {
     dict set existing [$inst getName] 1
@@ -102,11 +96,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# The margin covers the change that rerouting the split nets brings.
-set delay_cells [get_lib_cells */HB*_ASAP7_75t_$vt_main]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5
-set_dont_use $delay_cells
+repair_design -slew_margin 10 -cap_margin 10
 
 set added {}
 foreach inst [$block getInsts] {
@@ -117,40 +107,18 @@ foreach inst [$block getInsts] {
 # Placement of the new cells
 # ----------------------------------------------------------------
 
-# Decap and fill stand in every gap of the rows, so each new cell takes the
-# place of the spacers within 3 um of it in its own row and the rows next to
-# it. The final stage fills what is left with plain fill.
-set dbu    [$block getDbUnitsPerMicron]
-set reach  [expr {3 * $dbu}]
-set height [[[lindex [$block getRows] 0] getSite] getHeight]
-set rows {}
-foreach inst $added {
-    dict lappend rows [expr {[[$inst getBBox] yMin] / $height}] [$inst getBBox]
-}
-set cleared {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
-    set box    [$inst getBBox]
-    set number [expr {[$box yMin] / $height}]
-    set near   {}
-    foreach index [list [expr {$number - 1}] $number [expr {$number + 1}]] {
-        if {[dict exists $rows $index]} { lappend near {*}[dict get $rows $index] }
-    }
-    foreach cell $near {
-        if {[$box xMin] < [$cell xMax] + $reach && [$cell xMin] - $reach < [$box xMax]} {
-            lappend cleared $inst
-            break
-        }
-    }
-}
-foreach spacer $cleared {
-    odb::dbInst_destroy $spacer
-}
-
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+# Decap and fill stand in every gap of the rows. Each new cell goes to the
+# free place nearest it within 8 rows, where free means covered by nothing
+# but spacers, and the spacers under it are removed (the late change's
+# place_in_rows). detailed_placement is not used: in this OpenROAD it
+# leaves the instance table's free list broken once spacers have been
+# destroyed, and the final stage's filler_placement then dropped 745
+# instances from the name table, so that the SPEF could not be read back.
+# The gaps that the removed spacers leave are closed here with plain fill,
+# so the final stage finds none.
+set cleared [place_in_rows $added 8]
+set fill_masters [lmap name [list FILLER_ASAP7_75t_$vt_main FILLERxp5_ASAP7_75t_$vt_main] { [ord::get_db] findMaster $name }]
+set filled [fill_row_gaps FIX_FILL_ $fill_masters]
 check_placement -verbose
 
 # ----------------------------------------------------------------
@@ -233,6 +201,9 @@ dict for {net kept} $rules {
     if {[wire_geometry [$net getWire]] ne [wire_geometry $copy]} {
         error "clock net [$net getName] was rerouted"
     }
+    # The router's wire is destroyed first, so that no wire without a net
+    # stays in the database.
+    odb::dbWire_destroy [$net getWire]
     $copy attach $net
 }
 
@@ -271,10 +242,12 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/$design.spef
 read_parasitics $out/$design.spef
 timing_summary $out/summary.txt "after repair and route"
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $out/electrical_after.txt
 
 set summary [open $out/summary.txt a]
-puts $summary [format "%-28s %10d" "delay cells added"      [llength $added]]
-puts $summary [format "%-28s %10d" "spacer cells removed"   [llength $cleared]]
+puts $summary [format "%-28s %10d" "buffers added"          [llength $added]]
+puts $summary [format "%-28s %10d" "spacer cells removed"   $cleared]
+puts $summary [format "%-28s %10d" "fill cells placed"      $filled]
 puts $summary [format "%-28s %10d" "nets rerouted"          [dict size $rerouted]]
 puts $summary [format "%-28s %10d" "nets with changed wire" $changed]
 puts $summary [format "%-28s %10d" "DRC markers"            $markers]

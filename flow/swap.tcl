@@ -18,7 +18,7 @@ set out $build/swap
 file mkdir $out
 file delete $out/summary.txt $out/swaps.txt
 
-read_db $build/drt/$design.odb
+read_db $build/fix/$design.odb
 set block [ord::get_db_block]
 
 define_process_corner -ext_model_index 0 X

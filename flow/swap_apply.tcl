@@ -8,7 +8,7 @@ load_kit
 read_rvt_libraries
 
 set out $build/swap
-read_db $build/drt/$design.odb
+read_db $build/fix/$design.odb
 set block [ord::get_db_block]
 
 set file [open $out/swaps.txt]
