@@ -47,27 +47,64 @@ foreach net [$block getNets] {
 set snapshot [wire_snapshot]
 
 # ----------------------------------------------------------------
-# Clock spacing rule
+# Clock wires held fixed
 # ----------------------------------------------------------------
 
-# The router holds the clock nets to the double spacing of their CTS rule.
-# Reading a routed database, it loses the taper mark of the segments that it
-# drew at the LEF spacing beside pins, and then judges those at double
-# spacing: a few hundred faults near clock pins on M1 and M2 that the route
-# which drew them did not have (the late change's record gives the source).
-# In its first passes it may not move a routed clock net, and a later pass
-# that does stops on a pin whose access points lie outside its window
-# (DRT-1231). The rule is lifted for this route, which then holds those nets
-# to the LEF spacing as sign-off does, and put back afterwards with each
-# net's own wire.
-set rules {}
+# The late change keeps the clock tree as routed. A net whose wire is marked
+# FIXED is a fixed shape to the detailed router, which routes around it and
+# never rips it up; a ROUTED clock wire beside a rerouted net may be moved
+# (the first route on the release 1.1 base moved port_balance_clock_29 next
+# to the hit registers). The router reads the mark from the first path of a
+# wire, so each clock wire is written again as a one-point FIXED path
+# followed by its own encoding, and after the route each net gets its own
+# wire back, unless the router changed it, which the check below reports.
+#
+# The router also holds the clock nets to the double spacing of their CTS
+# rule. Reading a routed database, it loses the taper mark of the segments
+# that it drew at the LEF spacing beside pins, and then judges those at
+# double spacing: a few hundred faults near clock pins on M1 and M2 that the
+# route which drew them did not have (the late change's record gives the
+# source). The rule is lifted for this route, which then holds those nets to
+# the LEF spacing as sign-off does, and put back afterwards.
+proc hold_fixed {net copy} {
+    set decoder [odb::new_dbWireDecoder]
+    $decoder begin $copy
+    set layer ""
+    set point ""
+    while {$point eq ""} {
+        set opcode [$decoder next]
+        if {$opcode == 12} {
+            error "wire of [$net getName] has no point"
+        }
+        if {$opcode in {0 1 2} && $layer eq ""} { set layer [$decoder getLayer] }
+        if {$opcode in {4 5}} { set point [lrange [$decoder getPoint] 0 1] }
+    }
+    odb::dbWire_destroy [$net getWire]
+    set wire    [odb::dbWire_create $net]
+    set encoder [odb::new_dbWireEncoder]
+    $encoder begin $wire
+    $encoder newPath $layer FIXED
+    $encoder addPoint {*}$point
+    $encoder end
+    $wire append $copy
+    $decoder begin $wire
+    $decoder next
+    if {[$decoder getWireType] ne "FIXED"} {
+        error "wire of [$net getName] could not be marked FIXED"
+    }
+}
+
+set held {}
 foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL"} continue
+    if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
     set copy [odb::dbWire_create $block]
     $copy append [$net getWire]
-    dict set rules $net [list $rule $copy]
-    $net setNonDefaultRule NULL
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+    hold_fixed $net $copy
+    dict set held $net [list $rule $copy [wire_geometry [$net getWire]]]
 }
 
 # ----------------------------------------------------------------
@@ -86,11 +123,19 @@ if {[llength $rerouted]} {
 }
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 
-dict for {net kept} $rules {
-    lassign $kept rule copy
-    $net setNonDefaultRule $rule
-    if {[wire_geometry [$net getWire]] eq [wire_geometry $copy]} {
+# Each held net whose wire the router left as it was gets its own wire back,
+# the router's copy being destroyed first, so that no wire without a net
+# stays in the database.
+set restored 0
+dict for {net kept} $held {
+    lassign $kept rule copy geometry
+    if {$rule ne "NULL"} {
+        $net setNonDefaultRule $rule
+    }
+    if {[wire_geometry [$net getWire]] eq $geometry} {
+        odb::dbWire_destroy [$net getWire]
         $copy attach $net
+        incr restored
     }
 }
 
@@ -122,6 +167,8 @@ foreach name $signal_changed {
 set summary [open $out/route.txt w]
 puts $summary [format "%-32s %10d" "nets routed"                [llength $rerouted]]
 puts $summary [format "%-32s %10d" "other signal nets changed"  $neighbours]
+puts $summary [format "%-32s %10d" "clock nets held fixed"      [dict size $held]]
+puts $summary [format "%-32s %10d" "clock wires put back"       $restored]
 puts $summary [format "%-32s %10d" "clock nets changed"         [llength $clock_changed]]
 puts $summary [format "%-32s %10d" "DRC markers"                $markers]
 puts $summary [format "%-32s %10d" "nets without wire"          $open]
