@@ -28,8 +28,9 @@ Clock         Functional   Scan shift   Pin         Relation
 
 The insertion delay from each clock pin to the mean of its port
 registers is given in the following table, in picoseconds, from the
-routed base revision of release 1.1 (run 16) and of release 1.0 (run 13,
-whose late change keeps the same tree).
+routed base revision of release 1.1 (runs 16 and 17, equal) and of
+release 1.0 (run 13). In each release the late change keeps the base's
+tree, so its figures are the same.
 
 ============  =========  ======  ======  ======
 Clock         Release    SS      TT      FF
@@ -150,9 +151,9 @@ tightens two budgets of section 5, the descriptor input delay and the
 hit output delay. The revision awaits its owner's approval after netlist
 freeze, so both revisions of the block are delivered.
 
-Release 1.1 has no late change yet. Its ECO route on the release 1.1
-base moved the wire of one clock net, which the late change may not do,
-so the figures of this section are release 1.0's.
+In release 1.1 the late change is made again on the release 1.1 base
+(run 17), by the same script; the table below gives release 1.1's
+figures.
 
 The late change is made by a script on the frozen routed database of the
 base revision (the ``eco`` steps of the build). The clock tree stays as routed, with its buffers, clock
@@ -176,8 +177,10 @@ budget
 ``hit_valid``, ``hit_data`` output  470 ps                        612 ps
 budget
 Hit port buffers (66)               by the east edge              moved under the new pins
-Decap and fill cells                as placed                     27 decap and 12 fill cells
-                                                                  removed to make room
+Decap and fill cells                as placed                     30 decap and 9 fill cells
+                                                                  removed to make room, 243
+                                                                  fill cells added (release 1.0:
+                                                                  27 and 12 removed, 225 added)
 Hand-off views                      ``build/flow/views``          ``build/eco/views``
                                     (``make views``)              (``make eco``)
 ==================================  ============================  ==============================

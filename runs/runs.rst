@@ -34,6 +34,8 @@ Run   Commit     Stage reached             WNS (ps)  TNS (ps)    Hold (ps)  Over
 15    e90e1f8    release 1.0, both PASS    +114.4    0           +6.0       0         0      15,737
 16    42fd533    global route              +56.4     0           +14.1      0         \-     \-
 16    42fd533    final, sign-off (OPEN)    +77.9     0           +10.1      0         0      15,429
+17    5e752f8    final, sign-off PASS      +77.9     0           +10.1      0         0      15,429
+17    5e752f8    late change, sign-off     +77.9     0           +10.1      0         0      15,429
 ====  =========  ========================  ========  ==========  =========  ========  =====  ===========
 
 Run 05 is the placement of the frozen RTL, the database from which the
@@ -45,8 +47,8 @@ core. Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``07_first_routed_signoff.rst``, ``08_synthesis_names.rst``,
 ``09_signoff.rst``, ``10_routed_hold_eco.rst``,
 ``11_sram_early_clock.rst``, ``12_uneven_rate.rst``,
-``13_signoff.rst``, ``14_late_change.rst``, ``15_release.rst`` and
-``16_release_1_1.rst``. From run 07 on, WNS and hold are the sign-off's where
+``13_signoff.rst``, ``14_late_change.rst``, ``15_release.rst``,
+``16_release_1_1.rst`` and ``17_release_1_1_signoff.rst``. From run 07 on, WNS and hold are the sign-off's where
 it ran, else the final stage's, and hold is the worst of all corners.
 
 Run 10 repaired hold on run 07's routed database with new delay cells and
@@ -72,3 +74,12 @@ stitched again in clock-tree order and a 10 ps hold target at FF. Power
 fell from 130.5 to 56.0 mW and the hold delay cells from 6,785 to 3,257.
 Its sign-off is OPEN on the slew of one net, and its late change was not
 made again (the ECO route moved a clock wire).
+
+Run 17 closes release 1.1 on run 16's build: a routed repair stage
+buffers the one net over the slew limit (its first try, in run 16, broke
+the instance table through ``detailed_placement`` and is replaced by
+scripted placement and fill), and the late change's route holds every
+clock wire fixed, so the late change is made again with no clock wire
+changed.
+Both revisions are signed off (``SIGNOFF PASS hor``, 28 passed, and
+``SIGNOFF PASS hor_eco``, 29 passed, recorded).

@@ -16,28 +16,50 @@ frozen for release 1.1 at commit 9508ac3, and the late change
 function, pins, outline and budgets of release 1.0 and recovers power and
 area: each of the 35 SRAM clock pins has its own clock gate, the scan
 chains are stitched again in clock-tree order, and the hold repair keeps
-a margin for a parent's flat timing. Release 1.1 is not signed off: the
-base's sign-off ends `SIGNOFF OPEN hor` on the slew of one net, and the
-late change has not been made again on the new base (both listed below).
-The figures below come from run 16, on the build inputs of commit
-42fd533. Release 1.0 (commit c601c97) stays as released and signed off.
+a margin for a parent's flat timing. Both revisions are signed
+off: `make signoff SIGNOFF_ARGS=--record THREADS=14` on a clean checkout
+of commit 5e752f8 ended `SIGNOFF PASS hor: 28 passed` and `SIGNOFF PASS
+hor_eco: 29 passed` (run 17, recorded in `runs/signoff.csv`), with the
+goals on `power_mw` and `hold_slack_ns` met in both.
+The release run (`make release`) had not been made on this commit.
+The figures below come from run 17, on the build inputs of commit
+5e752f8. Release 1.0 (commit c601c97) stays as released and signed off.
 
 ## Release 1.1
 
-| Figure | Release 1.0 (run 13) | Release 1.1 (run 16) | Goal or limit |
+Base revision (`hor`), release 1.0 against release 1.1:
+
+| Figure | Release 1.0 (run 13) | Release 1.1 (run 17) | Goal or limit |
 |---|---|---|---|
 | Power, workload at TT | 130.5 mW, 121.0 in the SRAMs | 56.0 mW, 46.8 in the SRAMs | at most 70 mW |
 | Hold slack, worst of modes and corners | +6.0 ps (FF) | +10.1 ps (FF); +35.0 SS, +20.8 TT | at least 6 ps |
 | Setup slack, SS / TT / FF | +114.4 / +318.4 / +390.7 ps | +77.9 / +320.1 / +382.4 ps | 0 |
 | Hold delay cells, routed | 6,785 (4,147 reach scan inputs) | 3,257 (437 reach scan inputs) | at most half of release 1.0's |
-| Cells after routing, cell area | 59,310, 8,062.8 um2 | 56,367, 7,754.0 um2 | |
+| Cells after routing, cell area | 59,310, 8,062.8 um2 | 56,368, 7,754.2 um2 | |
 | Port-register skew, core_clk | 25.2 ps | 40.6 ps | sign-off 58.8 ps; own aim 30 ps (missed) |
 | Insertion delay at the port registers, SS / TT / FF | 395.9 / 290.4 / 231.2 ps | 367.9 / 270.9 / 216.2 ps | as near release 1.0 as the tree allows |
 | Clock slew at TT | 37.8 ps | 38.3 ps | 60 ps |
 | Static IR drop | 2.10% | 0.89% | 3% |
-| Wire length | 420,266 um | 425,013 um | |
+| Wire length | 420,266 um | 425,026 um | |
 | Record latency, hit rate, uneven blocks | 7, 0.9991, 1.0000 | 7, 0.9991, 1.0000 | 8, 0.99, 0.99 |
-| Slew, worst pin | 0.282 ns | 0.329 ns SS, 0.335 ns FF (one net, open) | 0.32 ns |
+| Slew, worst pin | 0.282 ns | 0.269 ns | 0.32 ns |
+
+Late change (`hor_eco`), release 1.0 against release 1.1:
+
+| Figure | Release 1.0 (run 14) | Release 1.1 (run 17) | Goal or limit |
+|---|---|---|---|
+| Power, workload at TT | 130.5 mW, 121.0 in the SRAMs | 56.0 mW, 46.8 in the SRAMs | at most 70 mW |
+| Hold slack, SS / TT / FF | +14.9 / +12.3 / +6.0 ps | +35.0 / +20.8 / +10.1 ps | at least 6 ps |
+| Setup slack, SS / TT / FF | +114.4 / +231.2 / +286.4 ps | +77.9 / +243.5 / +297.3 ps | 0 |
+| Hold delay cells | 6,785 (none added by the late change) | 3,257 (none added) | |
+| Cells after routing, cell area | 59,310, 8,062.8 um2 | 56,368, 7,754.2 um2 | |
+| Instances changed by the late change | 66 moved, 0.111% | 66 moved, 0.117% | at most 3% |
+| Clock network, macros | unchanged | unchanged: 0 of 1,414 clock nets differ, every clock wire the same (`compare-clock-wires`), 19 macros in place (`compare-macros`) | unchanged |
+| Hit outputs at 612 ps, descriptor inputs at 588 ps | +134.5 ps and +272.8 ps setup at SS | +145.6 ps and +252.2 ps setup at SS; hold +48.0 and +30.7 ps at FF (final step) | met |
+| Port-register skew, insertion delay at SS | 25.2 ps, 395.9 ps | 40.6 ps, 367.9 ps | as the base |
+| Clock slew at TT, IR drop | 37.8 ps, 2.10% | 38.3 ps, 0.89% | 60 ps, 3% |
+| Wire length | 420,900 um | 425,624 um | |
+| Record latency, hit rate, uneven blocks | 7, 0.9991, 1.0000 | 7, 0.9991, 1.0000 | 8, 0.99, 0.99 |
 
 What changed: each SRAM clock pin has its own `ICGx1`, enabled from
 registers by a superset of its port's access (RTL frozen again at commit
@@ -46,28 +68,25 @@ G1 to G8); the clock-tree stage joins each gate and its `BUFx12` at the
 SRAM's registers' mean, feeds the register tree from the gated tree's
 root and stitches the chains again in tree order before its hold repair;
 hold repair keeps 40 ps of setup, and the RVT swap aims at 10 ps of hold
-at FF. `runs/16_release_1_1.rst` has the causes, the hold cells by end
-point, the paths (`runs/16_paths.txt`) and what failed.
+at FF. A routed repair stage buffers the one net whose far loads the
+extracted wires put over the slew limit, and the late change's route
+holds every clock wire fixed. `runs/16_release_1_1.rst` has the causes,
+the hold cells by end point and what failed in run 16;
+`runs/17_release_1_1_signoff.rst` the slew repair, the late change and
+the sign-off; `runs/17_paths.txt` the worst setup and FF hold paths of
+both revisions.
 
-`signoff run signoff/hor.toml --record` on a clean checkout of commit
-42fd533 (run 16) ended `SIGNOFF OPEN hor (not signed off): 27 passed;
-open: electrical`, with both new goals met. Open items of release 1.1:
+The own checks of both revisions ran in the same `make signoff`: scan
+shift through all 16 chains of each final netlist, Vt mix, floorplan and
+scan rules, LEF notch test, hold cell count, `compare-macros`,
+`compare-clock-wires`, the formal checks, each with its failing case.
 
-- The far loads of one net of 44 loads see 0.329 ns of slew at SS and
-  0.335 ns at FF after extraction, against 0.32 ns (listed in
-  `signoff/pending`). A routed repair stage cleared it but left a layout
-  whose SPEF the final stage could not read, and was taken out.
-- The late change (`hor_eco`) was not made again: the ECO route on the
-  release 1.1 base moved the wire of one clock net without a non-default
-  rule (`port_balance_clock_29`), which the late change may not do. Its
-  record and views are release 1.0's (listed in `signoff/pending`).
-- `make signoff` and `make release` were not run as whole targets, and no
-  release run was made. The base's own checks ran on the release 1.1
-  build (scan shift of all 16 chains, Vt mix, LEF notch test, hold cell
-  count, floorplan and scan rules, formal checks), each with its failing
-  case.
+Open items of release 1.1, none of them a check that fails:
+
 - The port registers spread to 40.6 ps at SS, over the project's 30 ps
-  aim, and setup at SS is 36.5 ps below release 1.0's.
+  aim (sign-off's limit is 58.8 ps), and setup at SS is 36.5 ps below
+  release 1.0's, on a path through two hold delay cells at an SRAM input
+  (`runs/16_release_1_1.rst`).
 
 ## Release 1.0
 
@@ -153,12 +172,12 @@ SDC), and the LEF notch test passes on both.
 | RTL | frozen for release 1.1 at 9508ac3 (before: 11c0eec, first b9a0d1c); the changes and their reasons are in the specification, section 12 |
 | Testbench | the release 1.0 bench, unchanged: 12 runs, all pass |
 | Function sign-off (lock, design, bench, coverage, mutants, gatesim) | passes; the mutants check leaves two mutants of the read gate enable, proved equal at the ports by `gate-mutants` |
-| Base revision, release 1.1 | SIGNOFF OPEN, 27 passed, open: electrical (run 16, recorded) |
-| Late change, release 1.1 | not made: its ECO route moved a clock wire |
+| Base revision, release 1.1 | `SIGNOFF PASS hor: 28 passed` (run 17, recorded) |
+| Late change, release 1.1 | `SIGNOFF PASS hor_eco: 29 passed` (run 17, recorded) |
+| Release run, release 1.1 | not made on this commit |
 | Release 1.0 | both revisions signed off and their release runs passed (run 15, commit c601c97) |
 
-`signoff/pending` lists the two open items of release 1.1. Also open, but
-not a miss of a check:
+`signoff/pending` is empty. Also open, but not a miss of a check:
 
 - The port registers of release 1.1 spread to 40.6 ps at SS, over the
   project's aim of 30 ps (sign-off's limit is 58.8 ps), and their mean
@@ -169,8 +188,12 @@ not a miss of a check:
 - The cause of the 460 clock spacing faults that the router showed on a
   routed database read again (run 10) is read from the router's source,
   not counted segment by segment (run 14's record).
-- The routed slew repair stage left a layout whose extracted SPEF the
-  final stage could not annotate; the cause was not found.
+- In this OpenROAD, `detailed_placement` and `filler_placement` on a
+  database whose spacer cells were destroyed break its instance table
+  (745 instances lost from the name table in run 17's probe). The routed
+  repair stage and the late change therefore place their cells and fill
+  by script; any later step that calls either command on such a database
+  would meet it again.
 
 ## Own checks
 
@@ -218,7 +241,11 @@ revisions from a clean checkout, runs the own checks of each and then
 `signoff run` on `signoff/hor.toml` and `signoff/hor_eco.toml` side by
 side (4 h 20 min on 15 cores in run 15, with the detailed routes at 8
 and 4 threads; they now take 12 threads each); `make release` does the
-same with `--release`. `make ci` took 12 min 27 s on a clean clone of
+same with `--release`. With `SIGNOFF_ARGS=--record` the two sign-off
+runs go one after the other on `THREADS` cores. On a clean checkout
+whose `build` holds a finished build, only the reports of the late
+change's steps, the own checks and the sign-off run again (run 17:
+about 65 minutes with `THREADS=14`). `make ci` took 12 min 27 s on a clean clone of
 commit 3175c54 with an empty HOME, with the flow's global route running
 beside it.
 
