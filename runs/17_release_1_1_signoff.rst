@@ -158,7 +158,18 @@ step gives +145.6 ps of setup at SS on the hit outputs (612 ps budget)
 and +252.2 ps on the descriptor inputs (588 ps), and +48.0 and +30.7 ps
 of hold at FF.
 
-Release run: not made on this commit.
+``make release`` on a clean checkout of commit 9ff3027, which holds this
+record, ran the own checks of both revisions again and both sign-offs
+side by side with the release bars, each comparing its figures with
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+    SIGNOFF PASS hor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hor_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``.ci/run`` passed on a clean clone of commit 9ff3027 with an empty HOME
+in 14 min 39 s, beside the release run's own checks.
 
 What failed or went unchecked
 =============================

@@ -36,6 +36,7 @@ Run   Commit     Stage reached             WNS (ps)  TNS (ps)    Hold (ps)  Over
 16    42fd533    final, sign-off (OPEN)    +77.9     0           +10.1      0         0      15,429
 17    5e752f8    final, sign-off PASS      +77.9     0           +10.1      0         0      15,429
 17    5e752f8    late change, sign-off     +77.9     0           +10.1      0         0      15,429
+17    9ff3027    release 1.1, both PASS    +77.9     0           +10.1      0         0      15,429
 ====  =========  ========================  ========  ==========  =========  ========  =====  ===========
 
 Run 05 is the placement of the frozen RTL, the database from which the
@@ -82,4 +83,5 @@ scripted placement and fill), and the late change's route holds every
 clock wire fixed, so the late change is made again with no clock wire
 changed.
 Both revisions are signed off (``SIGNOFF PASS hor``, 28 passed, and
-``SIGNOFF PASS hor_eco``, 29 passed, recorded).
+``SIGNOFF PASS hor_eco``, 29 passed, recorded), and the release run
+passed both (29 and 30 passed): release 1.1.

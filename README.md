@@ -21,9 +21,13 @@ off: `make signoff SIGNOFF_ARGS=--record THREADS=14` on a clean checkout
 of commit 5e752f8 ended `SIGNOFF PASS hor: 28 passed` and `SIGNOFF PASS
 hor_eco: 29 passed` (run 17, recorded in `runs/signoff.csv`), with the
 goals on `power_mw` and `hold_slack_ns` met in both.
-The release run (`make release`) had not been made on this commit.
-The figures below come from run 17, on the build inputs of commit
-5e752f8. Release 1.0 (commit c601c97) stays as released and signed off.
+`make release` on a clean checkout of commit 9ff3027 then passed both
+revisions against the release bars: `SIGNOFF PASS hor: 29 passed` and
+`SIGNOFF PASS hor_eco: 30 passed`, each comparing its figures with the
+record. Release 1.1 is commit 9ff3027; its build inputs are those of
+commit 5e752f8, and the commits after 9ff3027 change only records and
+documentation. The figures below come from run 17, on the build inputs
+of commit 5e752f8. Release 1.0 (commit c601c97) stays as released and signed off.
 
 ## Release 1.1
 
@@ -174,7 +178,7 @@ SDC), and the LEF notch test passes on both.
 | Function sign-off (lock, design, bench, coverage, mutants, gatesim) | passes; the mutants check leaves two mutants of the read gate enable, proved equal at the ports by `gate-mutants` |
 | Base revision, release 1.1 | `SIGNOFF PASS hor: 28 passed` (run 17, recorded) |
 | Late change, release 1.1 | `SIGNOFF PASS hor_eco: 29 passed` (run 17, recorded) |
-| Release run, release 1.1 | not made on this commit |
+| Release run, release 1.1 | both revisions PASS, 29 and 30 passed (run 17, commit 9ff3027) |
 | Release 1.0 | both revisions signed off and their release runs passed (run 15, commit c601c97) |
 
 `signoff/pending` is empty. Also open, but not a miss of a check:
@@ -245,9 +249,9 @@ same with `--release`. With `SIGNOFF_ARGS=--record` the two sign-off
 runs go one after the other on `THREADS` cores. On a clean checkout
 whose `build` holds a finished build, only the reports of the late
 change's steps, the own checks and the sign-off run again (run 17:
-about 65 minutes with `THREADS=14`). `make ci` took 12 min 27 s on a clean clone of
-commit 3175c54 with an empty HOME, with the flow's global route running
-beside it.
+about 65 minutes with `THREADS=14`). `make ci` (through `.ci/run`) took 14 min 39 s on a clean clone of
+commit 9ff3027 with an empty HOME, with the release run's own checks
+running beside it.
 
 ## Tools
 
