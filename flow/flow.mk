@@ -14,7 +14,7 @@ FLOW_ENV    = HOR_BUILD=$(FLOW_BUILD) HOR_RTL="$(HOR_RTL)" PATTERNS=$(PATTERNS)
 OPENROAD    = $(FLOW_ENV) openroad -no_splash -exit
 
 SYNTH_INPUTS     = $(HOR_RTL) flow/synth.tcl flow/settings.tcl
-FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth/hor.v flow/floorplan.tcl flow/scan_replace.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth/hor.v flow/floorplan.tcl flow/scan_replace.tcl flow/spares.tcl flow/spare_plan.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 PDN_INPUTS       = $(FLOW_BUILD)/floorplan/hor.odb flow/pdn.tcl flow/settings.tcl
 PLACE_INPUTS     = $(FLOW_BUILD)/pdn/hor.odb flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 
@@ -89,13 +89,16 @@ check-floorplan: $(FLOORPLAN_ODB)
 	$(FLOW_ENV) HOR_ODB=$< openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must fail on a copy with a macro turned away from its channel, a
-# record pin moved to the south edge and a cell placed in the notch.
+# record pin moved to the south edge, a cell placed in the notch, a spare
+# group removed and a spare input left floating.
 check-floorplan-fails: $(FLOORPLAN_ODB)
 	$(FLOW_ENV) HOR_ODB=$< HOR_BROKEN=$(FLOW_BUILD)/broken/hor.odb openroad -no_splash -exit tests/cases/break_floorplan.tcl
 	@if $(FLOW_ENV) HOR_ODB=$(FLOW_BUILD)/broken/hor.odb openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/broken/check.log 2>&1; then \
 	    echo "check_floorplan passed a broken floorplan"; exit 1; fi
 	@for fault in orientation "pin side" notch; do \
 	    grep -q "FAIL $$fault" $(FLOW_BUILD)/broken/check.log || { echo "check_floorplan missed: $$fault"; exit 1; }; done
+	@grep -q "FAIL spares: group 10 .* has no cells" $(FLOW_BUILD)/broken/check.log || { echo "check_floorplan missed: spare group removed"; exit 1; }
+	@grep -q "FAIL spares: spare_g20_nand2_0/A is not tied" $(FLOW_BUILD)/broken/check.log || { echo "check_floorplan missed: spare input floating"; exit 1; }
 	@echo "check_floorplan failed the broken copy, as it must"
 
 # ----------------------------------------------------------------

@@ -347,6 +347,215 @@ if {!$chain_faults} {
 }
 
 # ----------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------
+
+source flow/spare_plan.tcl
+
+set property [odb::dbStringProperty_find $block spare_groups]
+set spare_faults 0
+if {$property eq "NULL"} {
+    fail spares "the database holds no spare plan"
+    incr spare_faults
+    set planned {}
+} else {
+    set planned [$property getValue]
+}
+
+# Cells by group and kind
+set spare_cells [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_g(\d+)_([a-z0-9]+)_(\d+)$} [$inst getName] -> group kind index]} continue
+    dict lappend spare_cells $group [list $kind $inst]
+}
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+proc inside_halo {x y} {
+    global macro_boxes dbu spare_macro_halo
+    set halo [expr {$spare_macro_halo * $dbu}]
+    foreach box $macro_boxes {
+        if {$x >= [$box xMin] - $halo && $x <= [$box xMax] + $halo && $y >= [$box yMin] - $halo && $y <= [$box yMax] + $halo} { return 1 }
+    }
+    return 0
+}
+
+# Every grid point has its group, or is a half-pitch point on a macro.
+set grid_groups [dict create]
+foreach entry $planned {
+    lassign $entry group gx gy clock pitch
+    dict set grid_groups [format "%.2f %.2f" $gx $gy] $group
+}
+foreach point [spare_grid] {
+    lassign $point gx gy clock pitch
+    if {[dict exists $grid_groups [format "%.2f %.2f" $gx $gy]]} continue
+    if {$pitch eq "dense" && [inside_halo [expr {$gx * $dbu}] [expr {$gy * $dbu}]]} continue
+    fail spares "no group for the grid point ($gx, $gy)"
+    incr spare_faults
+}
+
+# The driver of a net, as instance and pin
+proc driver_of {net} {
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+set keepout_boxes {}
+foreach area [spare_floor_keepout] {
+    lappend keepout_boxes [lmap value $area { expr {round($value * $dbu)} }]
+}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set box [$blockage getBBox]
+        lappend keepout_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# The input port behind a net, through buffers
+proc source_port {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return "" }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
+set centres {}
+set spare_area 0.0
+foreach entry $planned {
+    lassign $entry group gx gy clock pitch
+    if {![dict exists $spare_cells $group]} {
+        fail spares "group $group at ($gx, $gy) has no cells"
+        incr spare_faults
+        continue
+    }
+    set members [dict get $spare_cells $group]
+
+    # Mix
+    set counts [dict create]
+    foreach member $members {
+        lassign $member kind inst
+        dict incr counts $kind
+        if {![dict exists $spare_masters $kind] || [[$inst getMaster] getName] ne [spare_master $kind]} {
+            fail spares "[$inst getName] is a [[$inst getMaster] getName]"
+            incr spare_faults
+        }
+    }
+    dict for {kind count} $spare_mix {
+        set found [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+        if {$found != $count} {
+            fail spares "group $group holds $found $kind of $count"
+            incr spare_faults
+        }
+    }
+
+    # Place
+    set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+    foreach member $members {
+        set inst [lindex $member 1]
+        set box [$inst getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
+        set spare_area [expr {$spare_area + [$box getDX] * [$box getDY] / double($dbu * $dbu)}]
+        if {![$inst isFixed]} {
+            fail spares "[$inst getName] is not fixed"
+            incr spare_faults
+        }
+        foreach area $keepout_boxes {
+            lassign $area kx0 ky0 kx1 ky1
+            if {[$box xMin] < $kx1 && [$box xMax] > $kx0 && [$box yMin] < $ky1 && [$box yMax] > $ky0} {
+                fail spares "[$inst getName] stands in the notch or under its floor"
+                incr spare_faults
+            }
+        }
+        foreach macro $macro_boxes {
+            set halo [expr {$spare_macro_halo * $dbu}]
+            if {[$box xMin] < [$macro xMax] + $halo && [$box xMax] > [$macro xMin] - $halo &&
+                [$box yMin] < [$macro yMax] + $halo && [$box yMax] > [$macro yMin] - $halo} {
+                fail spares "[$inst getName] stands in a macro halo"
+                incr spare_faults
+            }
+        }
+    }
+    set cx [expr {($x0 + $x1) / 2.0}]
+    set cy [expr {($y0 + $y1) / 2.0}]
+    lappend centres [list $cx $cy]
+    set reach [expr {$pitch eq "dense" ? $spare_dense_reach : 0.75 * $spare_pitch}]
+    if {hypot($cx / $dbu - $gx, $cy / $dbu - $gy) > $reach} {
+        fail spares "group $group stands [format %.1f [expr {hypot($cx / $dbu - $gx, $cy / $dbu - $gy)}]] um from its grid point ($gx, $gy)"
+        incr spare_faults
+    }
+
+    # Ties, inputs, clocks and chains
+    foreach member $members {
+        lassign $member kind inst
+        if {$kind in {tiehi tielo}} {
+            set output [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+            set net [$output getNet]
+            if {![$inst isDoNotTouch] || $net eq "NULL" || ![$net isDoNotTouch] || [$net getName] ne "spare_g${group}_$kind"} {
+                fail spares "[$inst getName] or its net is not a dont_touch tie"
+                incr spare_faults
+            }
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {$kind eq "dff"} {
+                switch $pin {
+                    D   { set good [expr {$net ne "NULL" && [$net getName] eq "spare_g${group}_tielo"}] }
+                    SE  { set good [expr {[source_port $net] eq "scan_en"}] }
+                    CLK { set good [expr {[clock_port $inst] eq $clock}] }
+                    SI  { set good [dict exists $in_chain $inst] }
+                    default { set good 0 }
+                }
+                if {!$good} {
+                    fail spares "[$inst getName]/$pin is not [dict get {D tied SE {on scan_en} CLK "on $clock" SI {on a chain}} $pin]"
+                    incr spare_faults
+                }
+                continue
+            }
+            set driver [driver_of $net]
+            if {$driver eq "" || [[$driver getInst] getName] ne "spare_g${group}_[spare_tie $kind]_0"} {
+                fail spares "[$inst getName]/$pin is not tied by its group"
+                incr spare_faults
+            }
+        }
+    }
+}
+
+# Distance from every standard cell to the nearest group
+set farthest 0.0
+set total 0.0
+set counted 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_g* [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "NONE"} continue
+    lassign [$inst getLocation] x y
+    set nearest 1e12
+    foreach centre $centres {
+        set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+    }
+    set farthest [expr {max($farthest, $nearest)}]
+    set total [expr {$total + $nearest}]
+    incr counted
+}
+if {!$spare_faults} {
+    pass spares [format "%d groups, %d cells, %.1f um2; nearest group at most %.1f um from a cell (mean %.1f um over %d cells)" \
+        [llength $planned] [llength [concat {*}[dict values $spare_cells]]] $spare_area \
+        [expr {$farthest / $dbu}] [expr {$total / $counted / $dbu}] $counted]
+}
+
+# ----------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------
 
