@@ -54,6 +54,8 @@ xprop-fails: $(BUILD)/xprop/xprop.vvp
 -include eco/eco.mk
 -include tb/uneven.mk
 -include tests/formal/formal.mk
+-include tests/formal/saturate.mk
+-include eco/metal/metal.mk
 -include tests/formal/sram_gates.mk
 -include tests/formal/gate_mutants.mk
 -include model/model.mk

@@ -398,7 +398,7 @@ values after the core reset.
 ============  ==========  ======  ===========  ====================================
 Address       Name        Access  Reset value  Contents
 ============  ==========  ======  ===========  ====================================
-0x000         ID          RO      0x484F5201   block identifier
+0x000         ID          RO      see 6.3      block identifier
 0x004         INFO        RO      0x00201040   [7:0] PATTERNS, [15:8] 16 lanes,
                                                [23:16] 32 slots
 0x008         STATE       RO      see text     [0] core_reset, the core is in reset
@@ -426,12 +426,14 @@ Bits that the table does not name read 0, and writes to them are
 ignored. Writes to a read-only register are ignored and answered with
 OKAY. CLEAR reads 0.
 
-The counters are 32 bits wide and HITS is 48 bits wide, and all of them
-wrap. HITS counts the transfers on the hit link, and STRADDLES those of
-them with ``straddle`` set. RECORDS counts every record taken, empty-block
-records included. BLOCKS counts retired blocks, OFFSET_ERR the drops of
-section 3.3, and SHORT the short blocks of section 3.2. A count is
-updated within two ``core_clk`` edges of the transfer that it counts.
+The counters are 32 bits wide and HITS is 48 bits wide. All of them
+wrap, except OFFSET_ERR and SHORT in the metal revisions, which saturate
+(section 6.3). HITS counts the transfers on the hit link, and STRADDLES
+those of them with ``straddle`` set. RECORDS counts every record taken,
+empty-block records included. BLOCKS counts retired blocks, OFFSET_ERR
+the drops of section 3.3, and SHORT the short blocks of section 3.2. A
+count is updated within two ``core_clk`` edges of the transfer that it
+counts.
 
 A read of HITS_LO returns bits 31 to 0 of HITS and, at the same
 ``core_clk`` edge, copies bits 47 to 32 into the snapshot that HITS_HI
@@ -441,6 +443,32 @@ CLEAR leaves the snapshot as it is.
 ERRORS.offset is set by every drop of section 3.3 and ERRORS.short by
 every short block. A write of 1 to a bit clears it, and a write of 0
 leaves it. A LENGTH write takes ``hwdata[3:0]``.
+
+6.3 Revisions
+-------------
+
+The block is delivered in four revisions. The base revisions, ``hor``
+and ``hor_eco`` (the late change of the top-level floorplan), have the
+function of release 1.1 as released. The metal revisions, ``hor_metal``
+and ``hor_eco_metal``, are made from the final databases of ``hor`` and
+``hor_eco`` by a change in the metal layers alone. They differ from the
+base revisions only in ID and in the two error counters, as the
+following table lists.
+
+======================================  =============  ======================
+Register                                Base           Metal
+======================================  =============  ======================
+ID                                      0x484F5201     0x484F5202
+OFFSET_ERR, SHORT                       wrap to 0      saturate at 0xFFFFFFFF
+HITS, RECORDS, STRADDLES, BLOCKS        wrap           wrap
+======================================  =============  ======================
+
+In the metal revisions an event adds one to OFFSET_ERR or SHORT below
+0xFFFFFFFF and leaves the count at 0xFFFFFFFF, so that value means
+4,294,967,295 events or more. A CLEAR write and the core reset give 0
+from any count, also when an event comes at the same ``core_clk`` edge
+(section 9). ERRORS, the other registers and every port behave as in
+the base revisions. Software tells the revisions apart by ID.
 
 7 AHB-Lite slave
 ================
@@ -624,7 +652,9 @@ Requests                             Outcome
 ===================================  ===================================================
 CLEAR write and a counter            CLEAR wins, and the increment of that edge is
 increment at one ``core_clk`` edge   lost. This holds for every counter, also for a
-                                     RECORDS increment of several records.
+                                     RECORDS increment of several records, and in
+                                     the metal revisions for OFFSET_ERR and SHORT
+                                     at 0xFFFFFFFF.
 Error event and an ERRORS write      The event wins, and the bit stays set.
 that clears the same bit
 Counter read and an increment at     The read returns the count before that edge.

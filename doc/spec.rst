@@ -1370,3 +1370,111 @@ Commit     Change                                 Reason
            ``hor_lane``, ``hor_boundary``,        edge while their ports were used in 5.6 to 30%
            ``hor_index``), sections 6.4 and 7     of cycles
 =========  =====================================  ===============================================
+
+14 Metal revisions
+==================
+
+The metal revisions change the function of the two error counters and of
+the block identifier in the metal layers alone. ``hor_metal`` is made
+from the final database of ``hor``, and ``hor_eco_metal`` from the final
+database of ``hor_eco``, by one metal-only ECO that connects spare cells
+of section 13 into the design. Each keeps the base layers, clock tree,
+pins and outline of the database that it starts from. The four levels
+are listed in the following table.
+
+=================  ==============================  ==========  =================
+Level              Made from                       ID          OFFSET_ERR, SHORT
+=================  ==============================  ==========  =================
+``hor``            frozen RTL                      0x484F5201  wrap
+``hor_eco``        ``hor``, by the late change     0x484F5201  wrap
+``hor_metal``      final database of ``hor``       0x484F5202  saturate
+``hor_eco_metal``  final database of ``hor_eco``   0x484F5202  saturate
+=================  ==============================  ==========  =================
+
+14.1 Change of function
+-----------------------
+
+OFFSET_ERR and SHORT saturate at 0xFFFFFFFF instead of wrapping to 0. A
+wrapped error count reads as few or no errors, so software could take a
+block with many errors for a clean one. CLEAR and the core reset still
+give 0 from any count, also when an event meets CLEAR at the same
+``core_clk`` edge. HITS, RECORDS, STRADDLES and BLOCKS
+still wrap. ID reads 0x484F5202, so that software can tell the metal
+revisions from the others. The registers of each revision are given in
+the Rombowline-HOR interface specification, section 6.3.
+
+14.2 Counter enable
+-------------------
+
+Each counter loads at an edge of its own gated clock (section 6.4), and
+its register takes 0 when ``clear`` is high and the count plus one
+otherwise (plus the records taken, for RECORDS). ``clear`` is high for a
+CLEAR write and during the core reset. In the base revisions the gate
+enable of each counter is its event OR ``clear``. The change is made at
+the gate enables of OFFSET_ERR and SHORT, and the data path stays as it
+is::
+
+   enable = clear | (event & ~full)
+   full   = AND of count bits 31 to 0
+
+At 0xFFFFFFFF an event leaves the gate closed, so the count holds.
+``clear`` does not pass through the full term, so a CLEAR write or the
+core reset reaches the register at any count. Note that full must be the
+AND of all 32 bits. The carry into bit 31 of the incrementer is the AND
+of bits 30 to 0, which is 1 at 0x7FFFFFFF too, so a counter stopped by
+it would hold at 2,147,483,647. The full term ANDed onto the old enable,
+as (event | clear) & ~full, would block CLEAR and the core reset at
+0xFFFFFFFF.
+
+In the patched RTL the full terms are the nets ``offset_errors_full`` and
+``short_blocks_full`` of ``hor_ctrl_core``, and they feed the enables of
+``u_offset_errors_gate`` and ``u_short_blocks_gate``. ID is
+``ID_VALUE`` of ``hor_ctrl_ahb``. Every other register and net keeps its
+name, so the ECO finds the changed gates by name. The final netlist of
+each metal level is proved equivalent to the synthesis of the patched
+RTL.
+
+14.3 Sources and checks
+-----------------------
+
+The frozen RTL and the bench stay as they are. The change is the patch
+``eco/metal/hor_rtl.patch`` of ``hor_ctrl_core.sv`` and
+``hor_ctrl_ahb.sv``, and the bench's expectations of ID and of the two
+counters are the patch ``eco/metal/hor_tb.patch``. ``make metal-sources``
+applies both to a copy in ``build/metal/src``, which the metal levels
+are built and checked from.
+
+No bench run reaches saturation, since OFFSET_ERR saturates after
+4,294,967,295 drops. The formal check ``saturate`` therefore proves the
+counters of the patched ``hor_ctrl_core`` from any start count. Every
+register starts free, and the events, the bridge inputs and the core
+reset are free in every cycle. The proof is by k-induction over one
+``core_clk`` edge. Its assertions are listed in the following table.
+Each of the first four is made for OFFSET_ERR (``offset_errors_*``) and
+for SHORT (``short_blocks_*``).
+
+=================================================  ============================
+Property                                           Assertions
+=================================================  ============================
+an event at 0xFFFFFFFF holds the count             ``*_hold``
+an event below 0xFFFFFFFF adds one                 ``*_increment``
+CLEAR or the core reset gives 0 from any count,    ``*_clear``
+also with an event at the same edge
+with no event and no CLEAR the count holds         ``*_idle``
+HITS, RECORDS, STRADDLES and BLOCKS count as       ``*_counting``
+before and wrap
+=================================================  ============================
+
+Its cover task reaches each saturating counter held at 0xFFFFFFFF and
+cleared there by CLEAR and by the core reset with an event at the same
+edge, and each other counter wrapping. ``make saturate-fails`` runs the
+proof on two copies of the patched core edited by ``sed``, and it passes
+only when each ends in FAIL at its own assertion. The copies are listed
+in the following table.
+
+=====================================  =========================================
+Copy                                   Failed assertion
+=====================================  =========================================
+full taken as the AND of bits 30 to 0  ``*_increment``, at 0x7FFFFFFF
+enable = (event | clear) & ~full       ``*_clear``, CLEAR or reset at 0xFFFFFFFF
+=====================================  =========================================
