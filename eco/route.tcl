@@ -94,9 +94,15 @@ proc hold_fixed {net copy} {
     }
 }
 
+# A metal-only change holds every net but its own, signal nets too.
+set hold_all [expr {[info exists ::env(HOR_HOLD_ALL)] && $::env(HOR_HOLD_ALL)}]
+set routing [dict create]
+foreach name $rerouted { dict set routing $name 1 }
+
 set held {}
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $routing [$net getName]]} continue
+    if {!$hold_all && [$net getSigType] ne "CLOCK"} continue
     set copy [odb::dbWire_create $block]
     $copy append [$net getWire]
     set rule [$net getNonDefaultRule]
@@ -161,14 +167,14 @@ foreach net [$block getNets] {
 }
 set neighbours 0
 foreach name $signal_changed {
-    if {$name ni $rerouted} { incr neighbours }
+    if {![dict exists $routing $name]} { incr neighbours }
 }
 
 set summary [open $out/route.txt w]
 puts $summary [format "%-32s %10d" "nets routed"                [llength $rerouted]]
 puts $summary [format "%-32s %10d" "other signal nets changed"  $neighbours]
-puts $summary [format "%-32s %10d" "clock nets held fixed"      [dict size $held]]
-puts $summary [format "%-32s %10d" "clock wires put back"       $restored]
+puts $summary [format "%-32s %10d" "[expr {$hold_all ? "nets" : "clock nets"}] held fixed" [dict size $held]]
+puts $summary [format "%-32s %10d" "[expr {$hold_all ? "wires" : "clock wires"}] put back" $restored]
 puts $summary [format "%-32s %10d" "clock nets changed"         [llength $clock_changed]]
 puts $summary [format "%-32s %10d" "DRC markers"                $markers]
 puts $summary [format "%-32s %10d" "nets without wire"          $open]
@@ -176,11 +182,14 @@ puts $summary [format "%-32s %10.1f" "detailed route (minutes)" $minutes]
 close $summary
 
 # A failed route keeps its database for a look at the markers.
-if {[llength $clock_changed] || $markers || $open} {
+if {[llength $clock_changed] || $markers || $open || ($hold_all && $neighbours)} {
     write_db $out/${design}_failed.odb
 }
 if {[llength $clock_changed]} {
     error "[llength $clock_changed] clock nets were rerouted, listed in $out/changed_nets.txt"
+}
+if {$hold_all && $neighbours} {
+    error "$neighbours nets outside the change were rerouted, listed in $out/changed_nets.txt"
 }
 if {$markers} {
     error "$markers DRC markers after the detailed route"
