@@ -67,9 +67,19 @@ xprop-fails: $(BUILD)/xprop/xprop.vvp
 # The function checks and the flow to placement run side by side, each in
 # order, so that CI stays within 20 minutes.
 CI_FUNCTION = lint xprop xprop-fails model-test hits-carry hits-carry-fails port-reset-mutant port-reset-mutant-fails \
-              sram-gates sram-gates-fails gate-mutants gate-mutants-fails bench
+              sram-gates sram-gates-fails gate-mutants gate-mutants-fails saturate saturate-fails bench metal-bench metal-early
 
-.PHONY: ci-function
+.PHONY: ci-function metal-bench metal-early
+
+# The metal levels' design and bench checks on the patched RTL and bench
+metal-bench: metal-sources
+	signoff run signoff/hor_metal.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/metal-bench
+
+# Early sign-off of both metal levels on the synthesis of the patched RTL
+metal-early: metal-synth
+	signoff run signoff/hor_metal.toml --early $(METAL_BUILD)/synth/hor.v --out $(BUILD)/signoff/metal-early > $(BUILD)/metal_early.log 2>&1 & p1=$$!; \
+	signoff run signoff/hor_eco_metal.toml --early $(METAL_BUILD)/synth/hor.v --out $(BUILD)/signoff/eco-metal-early > $(BUILD)/eco_metal_early.log 2>&1 & p2=$$!; \
+	rc=0; wait $$p1 || rc=1; wait $$p2 || rc=1; cat $(BUILD)/metal_early.log $(BUILD)/eco_metal_early.log; exit $$rc
 
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-flow
@@ -77,17 +87,18 @@ ci:
 ci-function:
 	$(MAKE) --no-print-directory -j 1 $(CI_FUNCTION)
 
-# Every level of both revisions from a clean checkout: the base to GDS and
-# views, the late change by ECO on it with its own GDS and views, the
-# project's own checks of each, then the sign-off of each revision.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv. Both sign-off runs go
-# ahead when the first fails, and the target fails if either does.
+# Every level from a clean checkout: the base to GDS and views, the late
+# change by ECO on it with its own GDS and views, the metal change of each,
+# the project's own checks of each, then the sign-off of all four levels.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv. Every sign-off run goes
+# ahead when another fails, and the target fails if any does.
 BASE_CHECKS = gds views xprop xprop-fails model-test check-floorplan check-floorplan-fails lef-notch-test \
               check-vt-mix check-vt-mix-fails scan-shift scan-shift-fails \
               hits-carry hits-carry-fails port-reset-mutant port-reset-mutant-fails sram-gates sram-gates-fails gate-mutants gate-mutants-fails rate-uneven \
               hold-cells-base hold-cells-fails
 ECO_CHECKS  = eco eco-checks compare-macros compare-macros-fails compare-clock-wires compare-clock-wires-fails \
               hold-cells-eco
+METAL_CHECKS = metal saturate saturate-fails metal-checks
 
 .PHONY: hold-cells-base hold-cells-eco
 
@@ -105,34 +116,35 @@ eco-checks: eco
 	$(MAKE) --no-print-directory check-vt-mix CHECK_ODB=$(ECO_BUILD)/final/hor.odb
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_BUILD)/final/hor.v SCAN_BUILD=$(BUILD)/scan-eco
 
-# Without --record the two sign-off runs go side by side, on SIGNOFF_J1 and
-# SIGNOFF_J2 cores, each into its own log that is printed when both end;
-# with --record they go one after the other, since both write the record.
-SIGNOFF_J1 ?= 8
-SIGNOFF_J2 ?= 7
-define signoff_both
+# Without --record the four sign-off runs go side by side, on SIGNOFF_J
+# cores each, each into its own log that is printed when all end; with
+# --record they go one after the other, since each writes the record.
+LEVELS    = hor hor_eco hor_metal hor_eco_metal
+SIGNOFF_J ?= 4
+define signoff_levels
 	rc=0; \
 	if [ -n "$(findstring --record,$(1))" ]; then \
-	  signoff run signoff/hor.toml -j $(THREADS) $(1) || rc=1; \
-	  signoff run signoff/hor_eco.toml -j $(THREADS) $(1) || rc=1; \
+	  for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(THREADS) $(1) || rc=1; done; \
 	else \
-	  signoff run signoff/hor.toml -j $(SIGNOFF_J1) $(1) > $(BUILD)/signoff_hor.log 2>&1 & p1=$$!; \
-	  signoff run signoff/hor_eco.toml -j $(SIGNOFF_J2) $(1) > $(BUILD)/signoff_hor_eco.log 2>&1 & p2=$$!; \
-	  wait $$p1 || rc=1; wait $$p2 || rc=1; \
-	  cat $(BUILD)/signoff_hor.log $(BUILD)/signoff_hor_eco.log; \
+	  pids=""; \
+	  for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_J) $(1) > $(BUILD)/signoff_$$level.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || rc=1; done; \
+	  for level in $(LEVELS); do cat $(BUILD)/signoff_$$level.log; done; \
 	fi; \
 	exit $$rc
 endef
 
-signoff: $(BASE_CHECKS) $(ECO_CHECKS)
-	$(call signoff_both,$(SIGNOFF_ARGS))
+signoff: $(BASE_CHECKS) $(ECO_CHECKS) $(METAL_CHECKS)
+	$(call signoff_levels,$(SIGNOFF_ARGS))
 
-# Release 1.0: the same builds and checks, both revisions judged against the
+# A release: the same builds and checks, every level judged against the
 # release bars, with nothing open. A release run compares its figures with
 # runs/signoff.csv and cannot record them: make signoff SIGNOFF_ARGS=--record
 # writes the record first.
-release: $(BASE_CHECKS) $(ECO_CHECKS)
-	$(call signoff_both,--release)
+release: $(BASE_CHECKS) $(ECO_CHECKS) $(METAL_CHECKS)
+	$(call signoff_levels,--release)
 
 clean:
 	rm -rf $(BUILD)/*

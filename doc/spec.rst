@@ -1371,6 +1371,78 @@ Commit     Change                                 Reason
            ``hor_index``), sections 6.4 and 7     of cycles
 =========  =====================================  ===============================================
 
+13 Spare cells
+==============
+
+The base layers of both revisions carry groups of spare cells, so that a
+change found after tapeout can be made in the metal layers alone. Each
+group holds the cells listed in the following table, all at LVT, the
+design's majority Vt.
+
+==================  =====  =======================================================
+Cell                Count  Connection
+==================  =====  =======================================================
+NAND2x1             2      inputs on the group's tie high, output open
+NOR2x1              2      inputs on the group's tie low, output open
+INVx1               2      input on the tie low, output open
+NAND3x1             1      inputs on the tie high, output open
+NOR3x1              1      inputs on the tie low, output open
+AOI22x1             1      inputs on the tie low, output open
+OAI22x1             1      inputs on the tie high, output open
+XOR2x1              1      inputs on the tie low, output open
+BUFx2               1      input on the tie low, output open
+SDFHx1              2      D on the tie low, clock and scan enable as other flops
+TIEHIx1, TIELOx1    2      one tie high and one tie low, the group's ties
+==================  =====  =======================================================
+
+Each input of a logic spare is tied to the value that leaves the rest of
+the gate usable when one input is taken, high on AND-like inputs and low
+on OR-like ones. The ties, their nets and the logic spares are
+dont_touch, so that the tie repair of placement cannot replace the
+group's ties by one tie beside each input. The spare flip-flops are not
+dont_touch, since the clock tree builder cannot take a dont_touch sink.
+Their clock pin is joined to ``core_clk`` (``hclk`` in the groups beside
+the AHB-Lite slave) before the tree is built, their scan enable is on
+``scan_en``, and their scan input is left to the stitch. The tree then
+counts them as sinks and the stitch puts them on a chain, so an ECO that
+uses one changes neither the tree nor a chain. Every spare is named
+``spare_g<group>_<kind>_<index>``, for example ``spare_g12_nand2_0``, and
+queries are anchored on ``spare_g``, since ``u_merge.spare_data`` is a
+register of the design.
+
+13.1 Placement
+--------------
+
+The groups stand on a grid of 25 um over both arms of the L, with points
+at 12.5 um plus multiples of 25 um in x and y, which gives 43 points
+outside the notch. Beside the control unit's counters and the AHB-Lite
+slave the grid is halved: points at x of 125 to 175 um in steps of
+12.5 um and y of 3, 12.5, 25 and 37.5 um. The groups at y of 3 um take
+``hclk`` flip-flops. A point on a macro, in its 2 um halo, in the notch,
+in a channel mouth or in the rows under the notch floor that the late
+change fills with hit port cells moves to the nearest two free rows. A
+half-pitch point whose nearest free rows lie more than 6.25 um away is
+dropped, since a full-grid group already covers them. Each group takes
+two abutting rows, and its cells are created and placed FIXED at the
+floorplan, before global placement.
+
+The plan of the built floorplan gives 56 groups: 43 on the full grid and
+13 at half pitch (3 dropped on lane SRAMs), or 896 cells of 118.4 um2.
+The die area is unchanged. ``check-floorplan`` reads the plan back from
+the database and judges every group's place, mix, ties, clocks and
+chains. It also measures the distance from each placed standard cell to
+the centre of the nearest group, which is given in the following table
+for the placed design of release 1.2.
+
+====================================  ==========
+Figure                                Value
+====================================  ==========
+Groups, cells                         56, 896
+Cell area of the spares               118.4 um2
+Distance to the nearest group, mean   9.1 um
+Distance to the nearest group, most   23.5 um
+====================================  ==========
+
 14 Metal revisions
 ==================
 

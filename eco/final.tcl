@@ -12,7 +12,9 @@ read_rvt_libraries
 set out $build/final
 file mkdir $out
 
-read_db $build/hold/$design.odb
+# The late change finishes its hold step here, and the metal change its route.
+set input [expr {[info exists ::env(HOR_FINAL_INPUT)] ? $::env(HOR_FINAL_INPUT) : "$build/hold"}]
+read_db $input/$design.odb
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------
