@@ -416,12 +416,12 @@ foreach blockage [$block getBlockages] {
     }
 }
 
-# The input port behind a net, through buffers
+# The input port behind a net, through buffers and hold delay cells
 proc source_port {net} {
     while {$net ne "NULL"} {
         if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
         set driver [driver_of $net]
-        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return "" }
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} { return "" }
         set net [[[$driver getInst] findITerm A] getNet]
     }
     return ""
