@@ -178,3 +178,75 @@ index SRAM in 14.8%, each equal to its accesses. The mutation check left
 two mutants of the read gate enable, each of which only widens it. The
 formal check ``gate-mutants`` proves each equal to the design at the
 lane's ports and SRAM inputs, so they are listed as equivalent mutants.
+
+5 Review of the release 1.2 change
+==================================
+
+The change of function of the metal revisions (specification, section
+14) was reviewed by reading the patch of ``hor_ctrl_core`` and
+``hor_ctrl_ahb`` against both files as frozen, section 14 of the
+specification and sections 6 and 9 of the interface specification, and
+by running ``make saturate saturate-fails`` on the patched copy, which
+passed in 9 s. Where the reach of the formal check was in doubt, a
+scratch copy of its harness or of the patched core was proved as well.
+The findings are listed in the following table. A fix marked proposed
+is not yet made in the patch, the specifications or the checks.
+
+=====  ======================================  ========  ==============================================  ========================
+ID     Failing case                            Severity  Fix                                             Covered by
+=====  ======================================  ========  ==============================================  ========================
+V1     A copy of the patched core whose        lesser    Proposed: assertions ``*_read`` in the          saturate, saturate-fails
+       OFFSET_ERR and SHORT reads return                 saturate harness (a read of 0x034 or 0x038      (after the fix)
+       bit 31 as 0 passes ``saturate`` and               returns the count before its edge), a cover of
+       every bench run, since no run passes              a read at 0xFFFFFFFF with an event, that copy
+       2^31 events, so a saturated count                 as a third case of ``saturate-fails``, and
+       would read 0x7FFFFFFF                             both in spec 14.3
+V2     The proof ties ``scan_en`` to 0, while  lesser    Proposed: spec 14.3 says that the proof holds   saturate,
+       spec 14.3 names the events, the bridge            ``scan_en`` at 0, as in functional mode         metal-scan-shift
+       inputs and the core reset as its free             (interface 1), and that in shift the counters
+       inputs. With ``scan_en`` at 1 every               take the chain's data. The RTL needs no
+       gate is open, and the RTL takes                   change, since a scan flip-flop takes its scan
+       0xFFFFFFFF to 0 with no event and no              input while ``scan_en`` is 1
+       CLEAR
+V3     A driver that reads OFFSET_ERR every    lesser    Proposed: interface 6.3 says that 0xFFFFFFFF    none (document)
+       second and takes the difference modulo            stays until a CLEAR write or the core reset,
+       2^32, which is exact in the base                  that a difference of two reads counts events
+       revisions, reads 0 new drops from                 only while the later read is below 0xFFFFFFFF,
+       5.05 s after drops start in every                 and that CLEAR also sets HITS, RECORDS,
+       ``core_clk`` cycle, while every record            STRADDLES and BLOCKS to 0. ERRORS still shows
+       is dropped                                        new events once its bit is cleared
+V4     Spec 12 lists every later change of     lesser    Proposed: a row for ``cf692f8`` in spec 12      none (document)
+       the RTL with its commit and reason,               (saturating OFFSET_ERR and SHORT and ID
+       but not the patch of the metal levels,            0x484F5202 in ``hor_ctrl_core`` and
+       so it reads as if every level were                ``hor_ctrl_ahb``, applied to a copy for the
+       built from the RTL of ``9508ac3``                 metal levels only, section 14) with the reason
+                                                         of spec 14.1
+V5     ``hits-carry`` proves the HITS          lesser    Proposed: ``hits-carry`` and                    hits-carry on the
+       snapshot on the frozen                            ``hits-carry-fails`` run again with             patched copy
+       ``hor_ctrl_core`` only, not on the                ``HITS_CORE`` on the patched copy, in the
+       patched copy that the metal levels are            metal checks and in CI. On the present patch
+       built from, so a later edit of the                both pass
+       patch beside the counters would reach
+       them unchecked
+=====  ======================================  ========  ==============================================  ========================
+
+No fault of function was found in the patch. The proof covers an event
+at 0x7FFFFFFF, 0xFFFFFFFE and 0xFFFFFFFF, CLEAR and the core reset with
+an event at the same edge from any count, the idle case and the wrap of
+the other four counters, and the two broken copies fail at ``*_increment``
+and ``*_clear``. With the assertions of V1 added to a scratch harness the
+proof still passed, reached a read of 0xFFFFFFFF with an event at the
+same edge, and failed on the copy that reads bit 31 as 0. The HITS
+snapshot proof and its broken copies gave the same results on the
+patched core as on the frozen one. The bridge gains no path between the
+clocks. ID is a constant in the ``hclk`` domain, and the core's read data
+register still loads only at an access and holds through the handshake.
+Each event comes from one register of ``hor_merge`` or ``hor_index``,
+which carries at most one drop or short block an edge, so a count of
+events is a count of drops or short blocks. The full term comes from registers behind the same gate and
+changes only after the rising edge, while the gate's latch is closed, and
+in reset ``clear`` opens the gate from any count, unknown ones included.
+In a scan capture ``scan_en`` is 0, so the gate takes the functional
+enable. The values and addresses agree across the patch, the bench patch,
+specification section 14 and interface section 6 (ID 0x484F5202 at 0x000,
+CLEAR at 0x014, OFFSET_ERR at 0x034, SHORT at 0x038).

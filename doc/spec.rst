@@ -1432,14 +1432,15 @@ The die area is unchanged. ``check-floorplan`` reads the plan back from
 the database and judges every group's place, mix, ties, clocks and
 chains. It also measures the distance from each placed standard cell to
 the centre of the nearest group, which is given in the following table
-for the placed design of release 1.2.
+for the clock-tree stage's database of release 1.2, on which
+``make signoff`` runs the check.
 
 ====================================  ==========
 Figure                                Value
 ====================================  ==========
 Groups, cells                         56, 896
 Cell area of the spares               118.4 um2
-Distance to the nearest group, mean   9.1 um
+Distance to the nearest group, mean   9.3 um
 Distance to the nearest group, most   23.5 um
 ====================================  ==========
 
