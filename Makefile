@@ -67,7 +67,7 @@ xprop-fails: $(BUILD)/xprop/xprop.vvp
 # The function checks and the flow to placement run side by side, each in
 # order, so that CI stays within 20 minutes.
 CI_FUNCTION = lint xprop xprop-fails model-test hits-carry hits-carry-fails port-reset-mutant port-reset-mutant-fails \
-              sram-gates sram-gates-fails gate-mutants gate-mutants-fails saturate saturate-fails bench metal-bench metal-early
+              sram-gates sram-gates-fails gate-mutants gate-mutants-fails saturate saturate-fails metal-hits-carry bench metal-bench metal-early
 
 .PHONY: ci-function metal-bench metal-early
 
@@ -98,7 +98,7 @@ BASE_CHECKS = gds views xprop xprop-fails model-test check-floorplan check-floor
               hold-cells-base hold-cells-fails
 ECO_CHECKS  = eco eco-checks compare-macros compare-macros-fails compare-clock-wires compare-clock-wires-fails \
               hold-cells-eco
-METAL_CHECKS = metal saturate saturate-fails metal-checks
+METAL_CHECKS = metal saturate saturate-fails metal-hits-carry metal-checks
 
 .PHONY: hold-cells-base hold-cells-eco
 

@@ -189,43 +189,42 @@ specification and sections 6 and 9 of the interface specification, and
 by running ``make saturate saturate-fails`` on the patched copy, which
 passed in 9 s. Where the reach of the formal check was in doubt, a
 scratch copy of its harness or of the patched core was proved as well.
-The findings are listed in the following table. A fix marked proposed
-is not yet made in the patch, the specifications or the checks.
+The findings and the fixes made for them are listed in the following
+table.
 
 =====  ======================================  ========  ==============================================  ========================
 ID     Failing case                            Severity  Fix                                             Covered by
 =====  ======================================  ========  ==============================================  ========================
-V1     A copy of the patched core whose        lesser    Proposed: assertions ``*_read`` in the          saturate, saturate-fails
-       OFFSET_ERR and SHORT reads return                 saturate harness (a read of 0x034 or 0x038      (after the fix)
-       bit 31 as 0 passes ``saturate`` and               returns the count before its edge), a cover of
-       every bench run, since no run passes              a read at 0xFFFFFFFF with an event, that copy
-       2^31 events, so a saturated count                 as a third case of ``saturate-fails``, and
-       would read 0x7FFFFFFF                             both in spec 14.3
-V2     The proof ties ``scan_en`` to 0, while  lesser    Proposed: spec 14.3 says that the proof holds   saturate,
-       spec 14.3 names the events, the bridge            ``scan_en`` at 0, as in functional mode         metal-scan-shift
-       inputs and the core reset as its free             (interface 1), and that in shift the counters
-       inputs. With ``scan_en`` at 1 every               take the chain's data. The RTL needs no
-       gate is open, and the RTL takes                   change, since a scan flip-flop takes its scan
-       0xFFFFFFFF to 0 with no event and no              input while ``scan_en`` is 1
+V1     A copy of the patched core whose        lesser    Assertions ``*_read`` in the saturate harness   saturate, saturate-fails
+       OFFSET_ERR and SHORT reads return                 (a read of 0x034 or 0x038 returns the count
+       bit 31 as 0 passes ``saturate`` and               before its edge), a cover of a read at
+       every bench run, since no run passes              0xFFFFFFFF with an event, that copy as a third
+       2^31 events, so a saturated count                 case of ``saturate-fails``, and both in spec
+       would read 0x7FFFFFFF                             14.3
+V2     The proof ties ``scan_en`` to 0, while  lesser    Spec 14.3 says that the proof holds             saturate,
+       spec 14.3 named the events, the bridge            ``scan_en`` at 0, as in functional mode, and    metal-scan-shift
+       inputs and the core reset as its free             that in shift the counters take the chain's
+       inputs. With ``scan_en`` at 1 every               data. The RTL needs no change, since a scan
+       gate is open, and the RTL takes                   flip-flop takes its scan input while
+       0xFFFFFFFF to 0 with no event and no              ``scan_en`` is 1
        CLEAR
-V3     A driver that reads OFFSET_ERR every    lesser    Proposed: interface 6.3 says that 0xFFFFFFFF    none (document)
-       second and takes the difference modulo            stays until a CLEAR write or the core reset,
-       2^32, which is exact in the base                  that a difference of two reads counts events
-       revisions, reads 0 new drops from                 only while the later read is below 0xFFFFFFFF,
-       5.05 s after drops start in every                 and that CLEAR also sets HITS, RECORDS,
-       ``core_clk`` cycle, while every record            STRADDLES and BLOCKS to 0. ERRORS still shows
-       is dropped                                        new events once its bit is cleared
-V4     Spec 12 lists every later change of     lesser    Proposed: a row for ``cf692f8`` in spec 12      none (document)
-       the RTL with its commit and reason,               (saturating OFFSET_ERR and SHORT and ID
-       but not the patch of the metal levels,            0x484F5202 in ``hor_ctrl_core`` and
-       so it reads as if every level were                ``hor_ctrl_ahb``, applied to a copy for the
-       built from the RTL of ``9508ac3``                 metal levels only, section 14) with the reason
-                                                         of spec 14.1
-V5     ``hits-carry`` proves the HITS          lesser    Proposed: ``hits-carry`` and                    hits-carry on the
-       snapshot on the frozen                            ``hits-carry-fails`` run again with             patched copy
-       ``hor_ctrl_core`` only, not on the                ``HITS_CORE`` on the patched copy, in the
-       patched copy that the metal levels are            metal checks and in CI. On the present patch
-       built from, so a later edit of the                both pass
+V3     A driver that reads OFFSET_ERR every    lesser    Interface 6.3 says that 0xFFFFFFFF stays        none (document)
+       second and takes the difference modulo            until a CLEAR write or the core reset, that a
+       2^32, which is exact in the base                  difference of two reads counts events only
+       revisions, reads 0 new drops from                 while the later read is below 0xFFFFFFFF, and
+       5.05 s after drops start in every                 that CLEAR also sets HITS, RECORDS, STRADDLES
+       ``core_clk`` cycle, while every record            and BLOCKS to 0. ERRORS still shows new events
+       is dropped                                        once its bit is cleared
+V4     Spec 12 lists every later change of     lesser    A row for ``cf692f8`` in spec 12 (saturating    none (document)
+       the RTL with its commit and reason,               OFFSET_ERR and SHORT and ID 0x484F5202, a
+       but not the patch of the metal levels,            patch applied to a copy for the metal levels
+       so it read as if every level were                 only) with the reason of spec 14.1
+       built from the RTL of ``9508ac3``
+V5     ``hits-carry`` proves the HITS          lesser    ``metal-hits-carry`` runs ``hits-carry`` and    metal-hits-carry
+       snapshot on the frozen                            ``hits-carry-fails`` on the patched copy, in
+       ``hor_ctrl_core`` only, not on the                the metal checks and in CI. On the present
+       patched copy that the metal levels are            patch both pass
+       built from, so a later edit of the
        patch beside the counters would reach
        them unchecked
 =====  ======================================  ========  ==============================================  ========================
@@ -250,3 +249,36 @@ In a scan capture ``scan_en`` is 0, so the gate takes the functional
 enable. The values and addresses agree across the patch, the bench patch,
 specification section 14 and interface section 6 (ID 0x484F5202 at 0x000,
 CLEAR at 0x014, OFFSET_ERR at 0x034, SHORT at 0x038).
+
+6 Release 1.2 plan findings
+===========================
+
+The plan of release 1.2 (spare cells and a metal-only change) was
+reviewed before the spares were placed. Its findings, the fix made for
+each and the check or run that covers it are listed in the following
+table.
+
+=====  ======================================  ========  ==============================================  ========================
+ID     Failing case                            Severity  Fix                                             Covered by
+=====  ======================================  ========  ==============================================  ========================
+M1     A counter stopped by the carry into     serious   enable = clear | (event & ~full) with full the  run 18 (dry run),
+       bit 31 holds at 0x7FFFFFFF, and a full            AND of all 32 bits (spec 14.2). The dry run     saturate-fails (copy
+       term ANDed onto the old enable blocks             found the AND of bits 29 to 0 in the netlist,   low_bits), equiv of
+       CLEAR and the reset at 0xFFFFFFFF                 so each counter takes one NOR3 and one AOI22,   hor_metal and
+                                                         and the groups by the control unit stand at     hor_eco_metal
+                                                         half pitch (spec 13.1)
+M2     No bench run reaches 2^32 events, so a  serious   Formal check of the patched control unit from   saturate, saturate-fails
+       patch that stops at 0x7FFFFFFF or                 any count, failing on a copy saturating at
+       wraps when an event meets CLEAR passes            0x7FFFFFFF, one whose full term blocks CLEAR
+       the bench and equivalence                         and one reading bit 31 as 0 (spec 14.3)
+M3     A spare flop with SE tied low loads D   serious   Spare flops have only D tied, SE on             check-floorplan (rule
+       on every shift edge and cuts its                  ``scan_en``, SI from the stitch, the clock      spares), scan-shift of
+       chain; tied high it never loads D                 joined before the tree (spec 13)                all four final netlists
+M4     Only clock wires are held in an ECO     serious   The metal route holds every net outside the     compare-wires and
+       route, and no check sees a moved                  change FIXED and stops on any other net         compare-wires-fails,
+       signal wire, so a moved neighbour goes            changed; an own comparison of every net's       both metal levels
+       out on the new masks                              wire with the start
+M5     ``repair_tie_fanout`` replaces the      lesser    Ties, tie nets and logic spares dont_touch;     check-floorplan (rule
+       groups' ties by one tie beside each               flops left free for the tree builder            spares) and its failing
+       input, about 1,720 movable cells                                                                  case
+=====  ======================================  ========  ==============================================  ========================

@@ -465,7 +465,13 @@ HITS, RECORDS, STRADDLES, BLOCKS        wrap           wrap
 
 In the metal revisions an event adds one to OFFSET_ERR or SHORT below
 0xFFFFFFFF and leaves the count at 0xFFFFFFFF, so that value means
-4,294,967,295 events or more. A CLEAR write and the core reset give 0
+4,294,967,295 events or more since the last CLEAR write or core reset.
+The count stays at 0xFFFFFFFF until one of them, and a difference
+between two reads is a count of events only while the later read is
+below 0xFFFFFFFF. To count again from 0, software writes CLEAR, which
+also sets HITS, RECORDS, STRADDLES and BLOCKS to 0. ERRORS shows whether
+events go on, since every event sets its bit again after a write of 1
+has cleared it. A CLEAR write and the core reset give 0
 from any count, also when an event comes at the same ``core_clk`` edge
 (section 9). ERRORS, the other registers and every port behave as in
 the base revisions. Software tells the revisions apart by ID.

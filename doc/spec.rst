@@ -1369,6 +1369,12 @@ Commit     Change                                 Reason
            boundary unit (SRAM wrappers,          the 35 clock pins, which took 1.345 pJ on every
            ``hor_lane``, ``hor_boundary``,        edge while their ports were used in 5.6 to 30%
            ``hor_index``), sections 6.4 and 7     of cycles
+cf692f8    OFFSET_ERR and SHORT saturate at       a wrapped error count reads as few or no
+           0xFFFFFFFF, ID reads 0x484F5202        errors, and software must tell the metal
+           (``hor_ctrl_core`` and                 revisions apart
+           ``hor_ctrl_ahb``), as a patch applied
+           to a copy for the metal levels only,
+           section 14
 =========  =====================================  ===============================================
 
 13 Spare cells
@@ -1521,9 +1527,12 @@ No bench run reaches saturation, since OFFSET_ERR saturates after
 4,294,967,295 drops. The formal check ``saturate`` therefore proves the
 counters of the patched ``hor_ctrl_core`` from any start count. Every
 register starts free, and the events, the bridge inputs and the core
-reset are free in every cycle. The proof is by k-induction over one
+reset are free in every cycle. ``scan_en`` is held at 0, as in
+functional mode. In shift every gate is open and the counters take the
+data of their chain, so a count after a scan test has no meaning until a
+CLEAR write or the core reset. The proof is by k-induction over one
 ``core_clk`` edge. Its assertions are listed in the following table.
-Each of the first four is made for OFFSET_ERR (``offset_errors_*``) and
+Each of the first five is made for OFFSET_ERR (``offset_errors_*``) and
 for SHORT (``short_blocks_*``).
 
 =================================================  ============================
@@ -1534,14 +1543,16 @@ an event below 0xFFFFFFFF adds one                 ``*_increment``
 CLEAR or the core reset gives 0 from any count,    ``*_clear``
 also with an event at the same edge
 with no event and no CLEAR the count holds         ``*_idle``
+a read returns the count before its edge,          ``*_read``
+0xFFFFFFFF when saturated
 HITS, RECORDS, STRADDLES and BLOCKS count as       ``*_counting``
 before and wrap
 =================================================  ============================
 
-Its cover task reaches each saturating counter held at 0xFFFFFFFF and
-cleared there by CLEAR and by the core reset with an event at the same
-edge, and each other counter wrapping. ``make saturate-fails`` runs the
-proof on two copies of the patched core edited by ``sed``, and it passes
+Its cover task reaches each saturating counter held at 0xFFFFFFFF, read
+there with an event at the same edge, and cleared there by CLEAR and by
+the core reset with an event at the same edge, and each other counter
+wrapping. ``make saturate-fails`` runs the proof on three copies of the patched core edited by ``sed``, and it passes
 only when each ends in FAIL at its own assertion. The copies are listed
 in the following table.
 
@@ -1550,4 +1561,8 @@ Copy                                   Failed assertion
 =====================================  =========================================
 full taken as the AND of bits 30 to 0  ``*_increment``, at 0x7FFFFFFF
 enable = (event | clear) & ~full       ``*_clear``, CLEAR or reset at 0xFFFFFFFF
+read of bit 31 taken as 0              ``*_read``, at 0x80000000 and above
 =====================================  =========================================
+
+``make metal-hits-carry`` runs the HITS snapshot proof of section 6.4 and
+its broken copies on the patched core as well.

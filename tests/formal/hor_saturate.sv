@@ -20,7 +20,9 @@ module hor_saturate (
   input  logic [4:0]  event_records
 );
 
-  localparam logic [6:0] CLEAR_ADDRESS = 7'h05;
+  localparam logic [6:0] CLEAR_ADDRESS      = 7'h05;
+  localparam logic [6:0] OFFSET_ERR_ADDRESS = 7'h0D;
+  localparam logic [6:0] SHORT_ADDRESS      = 7'h0E;
 
   logic         acknowledge;
   logic [31:0]  read_data;
@@ -80,6 +82,8 @@ module hor_saturate (
   assign short_blocks  = u_core.short_blocks;
 
   logic        started = 1'b0;
+  logic        offset_errors_read_previous;
+  logic        short_blocks_read_previous;
   logic        clear_write_previous;
   logic        reset_previous;
   logic        clear_previous;
@@ -98,6 +102,8 @@ module hor_saturate (
 
   always_ff @(posedge clock) begin
     started                <= 1'b1;
+    offset_errors_read_previous <= u_core.read_access & (bridge_address == OFFSET_ERR_ADDRESS);
+    short_blocks_read_previous  <= u_core.read_access & (bridge_address == SHORT_ADDRESS);
     clear_write_previous   <= clear_write;
     reset_previous         <= ~reset_n;
     clear_previous         <= clear_any;
@@ -147,6 +153,18 @@ module hor_saturate (
       short_blocks_increment: assert (short_blocks == short_blocks_previous + 32'd1);
     if (started && !clear_previous && !short_previous)
       short_blocks_idle: assert (short_blocks == short_blocks_previous);
+  end
+
+  // Reads of the error counters
+  always_comb begin
+    if (started && offset_errors_read_previous)
+      offset_errors_read: assert (read_data == offset_errors_previous);
+    if (started && short_blocks_read_previous)
+      short_blocks_read: assert (read_data == short_blocks_previous);
+    if (started && offset_errors_read_previous && offset_error_previous && offset_errors_was_full)
+      offset_errors_read_held: cover (read_data == 32'hFFFF_FFFF && offset_errors == 32'hFFFF_FFFF);
+    if (started && short_blocks_read_previous && short_previous && short_blocks_was_full)
+      short_blocks_read_held: cover (read_data == 32'hFFFF_FFFF && short_blocks == 32'hFFFF_FFFF);
   end
 
   // ----------------------------------------------------------------
