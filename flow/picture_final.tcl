@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------
 
 source flow/settings.tcl
-read_db $build/final/$design.odb
+read_db [expr {[info exists ::env(HOR_ODB)] ? $::env(HOR_ODB) : "$build/final/$design.odb"}]
 gui::fit
 
 # Cells, macros and signal wires, without the power grid and fill
@@ -17,5 +17,18 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# Spare groups in one colour, spares that a metal change uses in another
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_g* [$inst getName]]} continue
+    set used 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && ![string match spare_g* [$net getName]]} { set used 1 }
+    }
+    if {[string match *_dff_* [$inst getName]]} { set used 0 }
+    gui::highlight_inst [$inst getName] [expr {$used ? 1 : 0}]
+}
+
 set side [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-save_image -area [list 0 0 $side $side] -resolution [expr {$side / 800.0}] $build/final/$design.png
+save_image -area [list 0 0 $side $side] -resolution [expr {$side / 800.0}] \
+    [expr {[info exists ::env(HOR_PICTURE)] ? $::env(HOR_PICTURE) : "$build/final/$design.png"}]
