@@ -30,5 +30,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 set side [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-save_image -area [list 0 0 $side $side] -resolution [expr {$side / 800.0}] \
-    [expr {[info exists ::env(HOR_PICTURE)] ? $::env(HOR_PICTURE) : "$build/final/$design.png"}]
+set picture [expr {[info exists ::env(HOR_PICTURE)] ? $::env(HOR_PICTURE) : "$build/final/$design.png"}]
+save_image -area [list 0 0 $side $side] -resolution [expr {$side / 800.0}] $picture
+
+# The wires hide the spare groups, so a second picture leaves them out.
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Layers/*" visible false
+save_image -area [list 0 0 $side $side] -resolution [expr {$side / 800.0}] [file rootname $picture]_spares.png

@@ -219,6 +219,12 @@ fail on a broken input in its `-fails` target.
 | Each SRAM clock pin pulses only in cycles its port may use and at every access, formal (SymbiYosys) | `sram-gates` | a gate forced open (lane, index), a gate narrowed (lane, boundary), a test enable tied low |
 | The two surviving mutants of the read gate enable drive the lane's ports and SRAM inputs as the design does, formal (SymbiYosys) | `gate-mutants` | a read gate blind to grants, a read gate blind to the prefetch head |
 | Hold delay cells of each revision by end-point kind | `hold-cells-base`, `hold-cells-eco` | a missing database, a hold cell with its output open |
+| Spare groups of the placed design: every grid point's group, its mix, places, ties, clocks and chains, and the distance to the nearest group (part of `check-floorplan`) | `check-floorplan` | a group removed, a spare input left floating |
+| OFFSET_ERR and SHORT of the patched control unit saturate, clear from any count and read back, the other counters wrap, formal (SymbiYosys) | `saturate` | full from bits 30:0, a full term that blocks CLEAR, a read of bit 31 as 0 |
+| HITS snapshot on the patched control unit | `metal-hits-carry` | as `hits-carry` |
+| Every net's wire outside the metal change equal to its start's, both metal levels | `compare-wires` | a copy with one signal wire drawn a track east |
+| GDS of each metal level against its start's, layer by layer; no layer below M1 may differ | `compare-masks` | a copy with one cell moved by a site |
+| Scan shift through all 16 chains of both metal netlists | `metal-scan-shift` | as `scan-shift` |
 
 Skew and insertion delay at the port registers are measured by the
 sign-off's `clocks` check, so no own script repeats it; each flow stage
@@ -257,7 +263,8 @@ running beside it.
 
 The project needs the tools installed on the build machine: Yosys (with
 `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout, SymbiYosys
-with its ABC and Yices back ends, Python 3 with pytest, Xvfb, rumur
+with its ABC and Yices back ends, Python 3 with pytest, KLayout's Python
+module (`$PYTHON_EXE`, for `compare-masks`), `patch`, Xvfb, rumur
 (Debian package, for `make model` only), and the `signoff` command, which
 is the project's sign-off. The ASAP7 kit is read where it is installed
 (`$FLOW_HOME/platforms/asap7`).
