@@ -259,15 +259,16 @@ The block has 16 scan chains. They are stitched by location after
 placement and stitched again in clock-tree order once the tree is built,
 so that neighbours on a chain share a clock leaf or the buffer above it.
 The chains are listed in the following table, with their lengths in
-release 1.1. In release 1.0 the core_clk chains held 593 or 594
-flip-flops. The order of the flip-flops on each chain is given by the
+release 1.2, which include the 112 spare flip-flops (102 on core_clk, 10
+on hclk). In release 1.1 the core_clk chains held 598 or 599 flip-flops
+and the hclk chain 61, and in release 1.0 the core_clk chains 593 or 594. The order of the flip-flops on each chain is given by the
 netlist view.
 
 =========  ==========  ===================================  ============
 Chains     Clock       Ports                                Flip-flops
 =========  ==========  ===================================  ============
-0 to 14    core_clk    ``scan_in[k]``, ``scan_out[k]``      598 or 599
-15         hclk        ``scan_in[15]``, ``scan_out[15]``    61
+0 to 14    core_clk    ``scan_in[k]``, ``scan_out[k]``      605 or 606
+15         hclk        ``scan_in[15]``, ``scan_out[15]``    71
 =========  ==========  ===================================  ============
 
 In scan shift ``scan_en`` and ``test_mode`` are 1 and both clocks run at

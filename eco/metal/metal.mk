@@ -132,11 +132,23 @@ metal: metal-sources metal-synth metal-base metal-eco
 METAL_CHECK_BUILD ?= build/checks/metal
 METAL_ROAD         = openroad -no_splash -threads 2 -exit
 
+# The changed nets are those routed again and those whose last load the
+# change moved away, which lose their wire.
+define changed_nets
+	python3 -c 'import json, sys; plan = json.load(open(sys.argv[1])); \
+	    moved = [r["from"] for c in plan["counters"].values() for r in c["change"]["reconnect"]] + \
+	            [r["from"] for c in plan["id"]["changes"].values() for r in c["reconnect"]]; \
+	    print("\n".join(sorted(set(open(sys.argv[2]).read().split() + moved))))' \
+	    $(METAL_BUILD)/$(1)/change/change.json $(METAL_BUILD)/$(1)/change/rerouted.txt > $(METAL_BUILD)/$(1)/change/changed.txt
+endef
+
 compare-wires:
+	$(call changed_nets,base)
+	$(call changed_nets,eco)
 	@for revision in base eco; do \
 	    start=$$( [ $$revision = base ] && echo $(METAL_START_base) || echo $(METAL_START_eco) ); \
 	    HOR_BASE_ODB=$$start/hor.odb HOR_ECO_ODB=$(METAL_BUILD)/$$revision/final/hor.odb \
-	        HOR_CHANGED=$(METAL_BUILD)/$$revision/change/rerouted.txt $(METAL_ROAD) scripts/compare_wires.tcl \
+	        HOR_CHANGED=$(METAL_BUILD)/$$revision/change/changed.txt $(METAL_ROAD) scripts/compare_wires.tcl \
 	        > $(METAL_BUILD)/$$revision/compare_wires.log 2>&1; rc=$$?; \
 	    grep -E '^(PASS|FAIL)' $(METAL_BUILD)/$$revision/compare_wires.log; \
 	    [ $$rc -eq 0 ] || exit 1; done
@@ -144,12 +156,13 @@ compare-wires:
 # The check must fail on a copy of the base's metal revision with one
 # signal wire outside the change drawn a track east.
 compare-wires-fails:
+	$(call changed_nets,base)
 	@mkdir -p $(METAL_CHECK_BUILD)/wires
 	HOR_ODB=$(METAL_BUILD)/base/final/hor.odb HOR_BROKEN=$(METAL_CHECK_BUILD)/wires/hor.odb \
-	    HOR_CHANGED=$(METAL_BUILD)/base/change/rerouted.txt $(METAL_ROAD) tests/cases/move_signal_wire.tcl \
+	    HOR_CHANGED=$(METAL_BUILD)/base/change/changed.txt $(METAL_ROAD) tests/cases/move_signal_wire.tcl \
 	    > $(METAL_CHECK_BUILD)/wires/break.log 2>&1 || { tail -20 $(METAL_CHECK_BUILD)/wires/break.log; exit 1; }
 	@if HOR_BASE_ODB=$(METAL_START_base)/hor.odb HOR_ECO_ODB=$(METAL_CHECK_BUILD)/wires/hor.odb \
-	    HOR_CHANGED=$(METAL_BUILD)/base/change/rerouted.txt $(METAL_ROAD) scripts/compare_wires.tcl \
+	    HOR_CHANGED=$(METAL_BUILD)/base/change/changed.txt $(METAL_ROAD) scripts/compare_wires.tcl \
 	    > $(METAL_CHECK_BUILD)/wires/check.log 2>&1; then \
 	    cat $(METAL_CHECK_BUILD)/wires/check.log; echo "compare_wires passed a moved signal wire"; exit 1; fi
 	@grep -q '^FAIL wires: net .* first change at entry' $(METAL_CHECK_BUILD)/wires/check.log || \
