@@ -172,8 +172,8 @@ straps, the scan chains and the logic, is the same in both.
 Item                                Base revision                 Late change
 ==================================  ============================  ==============================
 Hit link pins (66)                  east edge, M4 and M6          notch floor, M5 (section 3)
-``desc_valid``, ``desc_data`` input 494 ps                        588 ps
-budget
+``desc_valid``, ``desc_data``       494 ps                        588 ps
+input budget
 ``hit_valid``, ``hit_data`` output  470 ps                        612 ps
 budget
 Hit port buffers (66)               by the east edge              moved under the new pins
@@ -185,6 +185,41 @@ Hand-off views                      ``build/flow/views``          ``build/eco/vi
                                     (``make views``)              (``make eco``)
 ==================================  ============================  ==============================
 
+
+4.1 Metal revisions
+-------------------
+
+Release 1.2 adds two metal revisions, ``hor_metal`` and
+``hor_eco_metal``, made from the final databases of the base revision
+and of the late change by one metal-only ECO. OFFSET_ERR and SHORT
+saturate at 0xFFFFFFFF and ID reads 0x484F5202 (Rombowline-HOR interface
+specification, section 6.3). A parent sees nothing else of the change:
+the pins, their order and shapes, the outline, the clock network, the
+budgets and every view but the netlist and the timing arcs of the
+changed paths are those of the revision that each starts from. Every
+cell stands where it stood, and only the metal and via layers of the
+changed nets differ. The change uses the spares listed in the following
+table, the same ones in both revisions.
+
+=====================  =====================================================
+Spare                  Use
+=====================  =====================================================
+``spare_g50_nor3_0``   all-ones term of OFFSET_ERR (bits 31, 30 and the AND
+                       of bits 29 to 0)
+``spare_g53_aoi22_0``  gate enable of OFFSET_ERR
+``spare_g6_nor3_0``    all-ones term of SHORT
+``spare_g52_aoi22_0``  gate enable of SHORT
+``spare_g43_nor3_0``   ID read term of bit 1
+``spare_g44_aoi22_0``  ID bit 1
+``spare_g44_tielo_0``  ID bit 0, by a tie connection
+=====================  =====================================================
+
+Of the 896 spare cells, 6 are used and 890 are left: 112 each of NAND2,
+NOR2, INV and scan flip-flops, 56 each of NAND3, OAI22, XOR2 and BUFx2,
+53 NOR3 and 53 AOI22, with the 112 ties. The masks that the change needs
+are M1 to M5 and the vias V1 to V4, nine masks, in both revisions (``compare-masks``, which fails if any layer below M1
+differs). The hand-off views of the metal revisions are written to
+``build/metal/base/views`` and ``build/metal/eco/views`` by ``make metal``.
 
 5 Port budgets
 ==============
