@@ -37,6 +37,10 @@ Run   Commit     Stage reached             WNS (ps)  TNS (ps)    Hold (ps)  Over
 17    5e752f8    final, sign-off PASS      +77.9     0           +10.1      0         0      15,429
 17    5e752f8    late change, sign-off     +77.9     0           +10.1      0         0      15,429
 17    9ff3027    release 1.1, both PASS    +77.9     0           +10.1      0         0      15,429
+19    a6d37be    final, sign-off PASS      +109.5    0           +10.4      0         0      15,533
+19    a6d37be    late change, sign-off     +109.5    0           +10.4      0         0      15,533
+19    a6d37be    metal change, sign-off    +109.5    0           +10.4      0         0      15,533
+19    a6d37be    late change's metal       +109.5    0           +10.4      0         0      15,533
 ====  =========  ========================  ========  ==========  =========  ========  =====  ===========
 
 Run 05 is the placement of the frozen RTL, the database from which the
@@ -85,3 +89,11 @@ changed.
 Both revisions are signed off (``SIGNOFF PASS hor``, 28 passed, and
 ``SIGNOFF PASS hor_eco``, 29 passed, recorded), and the release run
 passed both (29 and 30 passed): release 1.1.
+
+Run 18 is the dry run of the metal change on release 1.1's netlists. Run
+19 is release 1.2: 56 spare groups in the base layers of both revisions
+and the change of function made in the metal layers of each, from an
+empty build folder on a clean checkout (build inputs of commit a6d37be).
+Every level is signed off and recorded (``hor`` 28 passed, ``hor_eco``,
+``hor_metal`` and ``hor_eco_metal`` 29 each); the metal levels change no
+instance and only the masks M1 to M5 and V1 to V4.

@@ -10,26 +10,90 @@ an L-shaped outline.
 
 ![Routed layout](runs/routed.png)
 
-Release 1.1 holds both revisions: the base revision (`hor`) on the RTL
-frozen for release 1.1 at commit 9508ac3, and the late change
-(`hor_eco`), made by ECO on the base's routed database. It keeps the
-function, pins, outline and budgets of release 1.0 and recovers power and
-area: each of the 35 SRAM clock pins has its own clock gate, the scan
-chains are stitched again in clock-tree order, and the hold repair keeps
-a margin for a parent's flat timing. Both revisions are signed
-off: `make signoff SIGNOFF_ARGS=--record THREADS=14` on a clean checkout
-of commit 5e752f8 ended `SIGNOFF PASS hor: 28 passed` and `SIGNOFF PASS
-hor_eco: 29 passed` (run 17, recorded in `runs/signoff.csv`), with the
-goals on `power_mw` and `hold_slack_ns` met in both.
-`make release` on a clean checkout of commit 9ff3027 then passed both
-revisions against the release bars: `SIGNOFF PASS hor: 29 passed` and
-`SIGNOFF PASS hor_eco: 30 passed`, each comparing its figures with the
-record. Release 1.1 is commit 9ff3027; its build inputs are those of
-commit 5e752f8, and the commits after 9ff3027 change only records and
-documentation. The figures below come from run 17, on the build inputs
-of commit 5e752f8. Release 1.0 (commit c601c97) stays as released and signed off.
+Release 1.2 adds spare cells to the base layers of both revisions and
+makes one change of function as a metal-only ECO on the final database of
+each, so it has four levels:
+
+| Level | Made from | Function |
+|---|---|---|
+| `hor` | the RTL frozen at commit 9508ac3, with 56 spare groups | as release 1.1 (ID 0x484F5201, counters wrap) |
+| `hor_eco` | the late change, by ECO on the final database of `hor` | as `hor` |
+| `hor_metal` | the metal-only change on the final database of `hor` | OFFSET_ERR and SHORT saturate at 0xFFFFFFFF, ID 0x484F5202 |
+| `hor_eco_metal` | the same change by the same script on the final database of `hor_eco` | as `hor_metal` |
+
+All four levels were built from an empty build folder on a clean
+checkout (run 19, build inputs of commit a6d37be) and each is signed off
+and recorded in `runs/signoff.csv`: `SIGNOFF PASS hor: 28 passed`,
+`SIGNOFF PASS hor_eco: 29 passed`, `SIGNOFF PASS hor_metal: 29 passed`
+and `SIGNOFF PASS hor_eco_metal: 29 passed`. Every own check of the four levels passed, and each
+failed on its broken input. Each level was signed off by its own
+`signoff run --record` as its build ended, not by one `make signoff`
+over all four, and `make release` was not run, so release 1.2 is not yet
+named. The figures below come from run 19.
+
+Release 1.1 (commit 9ff3027, run 17) and release 1.0 (commit c601c97)
+stay as released and buildable from their commits.
+
+## Release 1.2
+
+The base layers carry 56 groups of 16 spare cells (specification,
+section 13): two NAND2, NOR2 and inverters, one NAND3, NOR3, AOI22,
+OAI22, XOR2 and BUFx2, two scan flip-flops and a tie high and low, all
+LVT, placed FIXED at the floorplan on a 25 um grid over both arms of the
+L and at half pitch beside the control unit and the AHB-Lite slave. The
+dry run on release 1.1's netlists (`runs/18_metal_dry_run.rst`) found
+that the AND of each counter's bits 29 to 0 survived the mapper, so each
+counter takes one NOR3 and one AOI22, ID bit 1 the same, and ID bit 0
+one tie connection. The change is found in each revision's final netlist
+by function (`eco/metal/find_change.py`), made with the nearest spares
+(`eco/metal/change.tcl`), and its 28 nets routed with the other 57,422
+held FIXED.
+
+Base revision (`hor`), run 17 against run 19:
+
+| Figure | Release 1.1 (run 17) | Release 1.2 (run 19) |
+|---|---|---|
+| Cells after routing, of them spare | 56,368, none | 57,079, 896 |
+| Cell area, of it spare | 7,754.2 um2 | 7,858.8 um2, 118.4 of spares |
+| Power, workload at TT | 56.0 mW, 46.8 in the SRAMs | 56.0 mW, 46.8 in the SRAMs |
+| Setup slack, SS / TT / FF | +77.9 / +320.1 / +382.4 ps | +109.5 / +336.5 / +390.0 ps |
+| Hold slack, SS / TT / FF | +35.0 / +20.8 / +10.1 ps | +20.4 / +17.2 / +10.4 ps |
+| Hold delay cells | 3,257 | 3,158 |
+| Port-register skew, SS | 40.6 ps | 31.4 ps |
+| Wire length, IR drop | 425,026 um, 0.89% | 426,729 um, 0.94% |
+| Record latency, hit rate, uneven blocks | 7, 0.9991, 1.0000 | 7, 0.9991, 1.0000 |
+
+Late change (`hor_eco`), run 17 against run 19:
+
+| Figure | Release 1.1 (run 17) | Release 1.2 (run 19) |
+|---|---|---|
+| Instances changed by the late change | 66 moved, 0.117% | 66 moved, 0.116%; none of the 896 spares moved |
+| Cells after routing, cell area | 56,368, 7,754.2 um2 | 57,079, 7,858.8 um2 |
+| Power, workload at TT | 56.0 mW, 46.8 in the SRAMs | 56.0 mW, 46.8 in the SRAMs |
+| Setup slack, SS / TT / FF | +77.9 / +243.5 / +297.3 ps | +109.5 / +228.2 / +291.9 ps |
+| Hold slack, SS / TT / FF | +35.0 / +20.8 / +10.1 ps | +20.3 / +17.2 / +10.4 ps |
+| Hold delay cells | 3,257 (none added) | 3,158 (none added) |
+| Clock network, macros | unchanged | 0 of 1,395 clock nets differ, 19 macros in place |
+| Wire length, IR drop | 425,624 um, 0.89% | 427,321 um, 0.94% |
+| Record latency, hit rate, uneven blocks | 7, 0.9991, 1.0000 | 7, 0.9991, 1.0000 |
+
+Metal levels (run 19), each against its start:
+
+| Figure | `hor_metal` | `hor_eco_metal` |
+|---|---|---|
+| Cells added, removed, resized, moved (sign-off `frozen`) | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| Nets rerouted (sign-off `frozen`) | 31 (28 routed, 3 left without load and wire) | 31 (28 routed, 3 left without load and wire) |
+| Other nets' wires unchanged (`compare-wires`) | 58,584 nets the same, 31 changed ones left out | 58,584 nets the same, 31 changed ones left out |
+| Spares used | 3 NOR3, 3 AOI22 (groups 6, 43, 44, 50, 52, 53), one tie low (group 44) | the same spares |
+| Masks that differ (`compare-masks`) | M1 to M5 and V1 to V4 (nine masks); no layer below M1 | M1 to M5 and V1 to V4 (nine masks); no layer below M1 |
+| Changed paths, worst setup at SS / hold at FF | +472.4 / +44.2 ps | +469.2 / +44.4 ps |
+| Design setup SS / hold FF | +109.5 / +10.4 ps (as `hor`) | +109.5 / +10.4 ps (as `hor_eco`) |
+| Power, wire length | 56.0 mW, 426,871 um | 56.0 mW, 427,467 um |
 
 ## Release 1.1
+
+Release 1.1 (commit 9ff3027) holds the base revision on the RTL frozen
+at commit 9508ac3 and the late change. Its figures come from run 17.
 
 Base revision (`hor`), release 1.0 against release 1.1:
 
@@ -171,21 +235,38 @@ SDC), and the LEF notch test passes on both.
 
 | Item | State |
 |---|---|
-| Specification, interface, integration notes, review table | written in `doc/`; release 1.1's changes in the specification, sections 6.4, 6.5, 9.5 and 12, and review cases P1 to P3, G1 to G8 |
+| Specification, interface, integration notes, review table | written in `doc/`; release 1.2's spare plan in the specification, section 13, the metal revisions in section 14 and the interface, section 6.3, and review cases M1 to M5 and V1 to V5 |
 | Ordering models | both clean within five minutes (`make model`), five faulty variants with traces in `model/counterexamples/` |
-| RTL | frozen for release 1.1 at 9508ac3 (before: 11c0eec, first b9a0d1c); the changes and their reasons are in the specification, section 12 |
-| Testbench | the release 1.0 bench, unchanged: 12 runs, all pass |
+| RTL | frozen for release 1.1 at 9508ac3 (before: 11c0eec, first b9a0d1c); the changes and their reasons are in the specification, section 12. The metal levels' change is a patch in `eco/metal/` applied to a copy |
+| Testbench | the release 1.0 bench, unchanged: 12 runs, all pass; the metal levels' expectations of ID and the two error counters are a patch in `eco/metal/`, and the patched bench passes its 12 runs on the patched RTL |
 | Function sign-off (lock, design, bench, coverage, mutants, gatesim) | passes; the mutants check leaves two mutants of the read gate enable, proved equal at the ports by `gate-mutants` |
-| Base revision, release 1.1 | `SIGNOFF PASS hor: 28 passed` (run 17, recorded) |
-| Late change, release 1.1 | `SIGNOFF PASS hor_eco: 29 passed` (run 17, recorded) |
-| Release run, release 1.1 | both revisions PASS, 29 and 30 passed (run 17, commit 9ff3027) |
+| Base revision, release 1.2 | `SIGNOFF PASS hor: 28 passed` (run 19, recorded) |
+| Late change, release 1.2 | `SIGNOFF PASS hor_eco: 29 passed` (run 19, recorded) |
+| Metal change of the base, release 1.2 | `SIGNOFF PASS hor_metal: 29 passed` (run 19, recorded) |
+| Metal change of the late change, release 1.2 | `SIGNOFF PASS hor_eco_metal: 29 passed` (run 19, recorded) |
+| One `make signoff` and `make release` of release 1.2 | not run (see below) |
+| Release 1.1 | both revisions signed off and their release runs passed (run 17, commit 9ff3027) |
 | Release 1.0 | both revisions signed off and their release runs passed (run 15, commit c601c97) |
 
-`signoff/pending` is empty. Also open, but not a miss of a check:
+`signoff/pending` is empty. Open in release 1.2:
 
-- The port registers of release 1.1 spread to 40.6 ps at SS, over the
-  project's aim of 30 ps (sign-off's limit is 58.8 ps), and their mean
-  arrival is 28 ps earlier than release 1.0's.
+- The four levels were built from an empty build folder on a clean
+  checkout and each was signed off and recorded by its own `signoff run
+  --record` as its build ended (run 19), with every own check run as its
+  make target in the same checkout. One `make signoff` over all four
+  levels and `make release` were not run in this release's time; they
+  are the next work, and release 1.2 is not named until they pass.
+- `rtl` of the metal levels, as of the base, rests 16 of 30,044 compare
+  points (the lanes' channel tags) on random cycles, which the sign-off
+  notes as not a full proof.
+- The metal route works through the whole die in every iteration of the
+  detailed router, so a change of 28 nets takes 30 minutes on 12 threads.
+
+Also open, but not a miss of a check:
+
+- The port registers spread to 31.4 ps at SS in release 1.2 (40.6 ps in
+  release 1.1), over the project's aim of 30 ps (sign-off's limit is
+  58.8 ps).
 - The clock-tree step that balances port registers foresees a move of a
   small group badly (release 1.0: the reset-synchronizer flip-flops were
   left 35 ps late on the clock-tree estimate, 25.2 ps after routing).
@@ -239,25 +320,26 @@ The test command, which CI runs, is:
     make ci
 
 It lints the RTL, runs the four-state reset check and its failing case,
-the reference model's tests, the three formal checks and their failing
-cases, and the function sign-off (lock, design, bench, coverage,
-mutants), and beside them the flow through placement with the floorplan
-check and the early sign-off.
+the reference model's tests, the formal checks and their failing cases
+(the saturation proof of the metal levels and the HITS snapshot proof on
+the patched core among them), the function sign-off (lock, design, bench,
+coverage, mutants), the metal levels' design and bench checks on the
+patched RTL and bench and their early sign-off on its synthesis, and
+beside them the flow through placement with the floorplan check and the
+early sign-off of both revisions.
 `make model` runs the ordering models (outside CI). The stages run one by
 one as `make synth floorplan pdn place cts grt drt fix swap final gds views`,
-and the late change's as `make eco` (from the base's final database, with
-its own GDS and views under `build/eco`). `make signoff` builds both
-revisions from a clean checkout, runs the own checks of each and then
-`signoff run` on `signoff/hor.toml` and `signoff/hor_eco.toml` side by
-side (4 h 20 min on 15 cores in run 15, with the detailed routes at 8
-and 4 threads; they now take 12 threads each); `make release` does the
-same with `--release`. With `SIGNOFF_ARGS=--record` the two sign-off
-runs go one after the other on `THREADS` cores. On a clean checkout
-whose `build` holds a finished build, only the reports of the late
-change's steps, the own checks and the sign-off run again (run 17:
-about 65 minutes with `THREADS=14`). `make ci` (through `.ci/run`) took 14 min 39 s on a clean clone of
-commit 9ff3027 with an empty HOME, with the release run's own checks
-running beside it.
+the late change's as `make eco` (from the base's final database, with
+its own GDS and views under `build/eco`), and the metal change's as
+`make metal` (`metal-base` and `metal-eco`, from each revision's final
+database, under `build/metal`). `make signoff` builds all four levels
+from a clean checkout, runs the own checks of each and then `signoff run`
+on the four configurations side by side; `make release` does the same
+with `--release`. With `SIGNOFF_ARGS=--record` the sign-off runs go one
+after the other on `THREADS` cores. In run 19 the base took 2 h 12 min
+to its views on 8 to 12 threads, the late change 91 minutes and each
+metal level about 40 minutes, beside the sign-off runs (35 to 50 minutes
+each at `-j 5`). `make ci` (through `.ci/run`) took 17 min 30 s on a clean clone of commit a6d37be with an empty HOME, beside run 19's sign-off runs and metal checks.
 
 ## Tools
 
