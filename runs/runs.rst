@@ -41,6 +41,7 @@ Run   Commit     Stage reached             WNS (ps)  TNS (ps)    Hold (ps)  Over
 19    a6d37be    late change, sign-off     +109.5    0           +10.4      0         0      15,533
 19    a6d37be    metal change, sign-off    +109.5    0           +10.4      0         0      15,533
 19    a6d37be    late change's metal       +109.5    0           +10.4      0         0      15,533
+20    049cbae    release 1.2, four PASS    +109.5    0           +10.4      0         0      15,533
 ====  =========  ========================  ========  ==========  =========  ========  =====  ===========
 
 Run 05 is the placement of the frozen RTL, the database from which the
@@ -53,7 +54,9 @@ core. Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``09_signoff.rst``, ``10_routed_hold_eco.rst``,
 ``11_sram_early_clock.rst``, ``12_uneven_rate.rst``,
 ``13_signoff.rst``, ``14_late_change.rst``, ``15_release.rst``,
-``16_release_1_1.rst`` and ``17_release_1_1_signoff.rst``. From run 07 on, WNS and hold are the sign-off's where
+``16_release_1_1.rst``, ``17_release_1_1_signoff.rst``,
+``18_metal_dry_run.rst``, ``19_release_1_2.rst`` and
+``20_release_1_2_signoff.rst``. From run 07 on, WNS and hold are the sign-off's where
 it ran, else the final stage's, and hold is the worst of all corners.
 
 Run 10 repaired hold on run 07's routed database with new delay cells and
@@ -97,3 +100,10 @@ empty build folder on a clean checkout (build inputs of commit a6d37be).
 Every level is signed off and recorded (``hor`` 28 passed, ``hor_eco``,
 ``hor_metal`` and ``hor_eco_metal`` 29 each); the metal levels change no
 instance and only the masks M1 to M5 and V1 to V4.
+
+Run 20 is the release run of release 1.2 (commit 049cbae) on run 19's
+build: one ``make signoff SIGNOFF_ARGS=--record`` ran every own check of
+the four levels and signed off all four (PASS; the record it wrote is
+run 19's, byte for byte), and ``make release`` then passed all four at
+the release bars. No stage was rebuilt, since no build input changed
+after a6d37be.

@@ -21,15 +21,22 @@ each, so it has four levels:
 | `hor_metal` | the metal-only change on the final database of `hor` | OFFSET_ERR and SHORT saturate at 0xFFFFFFFF, ID 0x484F5202 |
 | `hor_eco_metal` | the same change by the same script on the final database of `hor_eco` | as `hor_metal` |
 
-All four levels were built from an empty build folder on a clean
-checkout (run 19, build inputs of commit a6d37be) and each is signed off
-and recorded in `runs/signoff.csv`: `SIGNOFF PASS hor: 28 passed`,
-`SIGNOFF PASS hor_eco: 29 passed`, `SIGNOFF PASS hor_metal: 29 passed`
-and `SIGNOFF PASS hor_eco_metal: 29 passed`. Every own check of the four levels passed, and each
-failed on its broken input. Each level was signed off by its own
-`signoff run --record` as its build ended, not by one `make signoff`
-over all four, and `make release` was not run, so release 1.2 is not yet
-named. The figures below come from run 19.
+Release 1.2 is commit 049cbae. All four levels were built from an
+empty build folder on a clean checkout (run 19, build inputs of commit
+a6d37be). On a clean checkout of 049cbae with that build, one `make
+signoff SIGNOFF_ARGS=--record` (run 20) ran every own check of the four
+levels, each passing and each failing on its broken input, and signed
+off all four:
+`SIGNOFF PASS hor: 28 passed`,
+`SIGNOFF PASS hor_eco: 29 passed`,
+`SIGNOFF PASS hor_metal: 29 passed` and
+`SIGNOFF PASS hor_eco_metal: 29 passed`,
+each figure written to `runs/signoff.csv` equal to run 19's record. `make release` then passed all four at the
+release bars (`SIGNOFF PASS` at 29, 30, 30 and 30 passed, each figure
+equal to the record). No stage was rebuilt in run 20, since no
+build input changed after a6d37be (`runs/20_release_1_2_signoff.rst`).
+The figures below come from run 19; run 20 repeated its sign-off figures
+and the counts of the own checks.
 
 Release 1.1 (commit 9ff3027, run 17) and release 1.0 (commit c601c97)
 stay as released and buildable from their commits.
@@ -240,22 +247,20 @@ SDC), and the LEF notch test passes on both.
 | RTL | frozen for release 1.1 at 9508ac3 (before: 11c0eec, first b9a0d1c); the changes and their reasons are in the specification, section 12. The metal levels' change is a patch in `eco/metal/` applied to a copy |
 | Testbench | the release 1.0 bench, unchanged: 12 runs, all pass; the metal levels' expectations of ID and the two error counters are a patch in `eco/metal/`, and the patched bench passes its 12 runs on the patched RTL |
 | Function sign-off (lock, design, bench, coverage, mutants, gatesim) | passes; the mutants check leaves two mutants of the read gate enable, proved equal at the ports by `gate-mutants` |
-| Base revision, release 1.2 | `SIGNOFF PASS hor: 28 passed` (run 19, recorded) |
-| Late change, release 1.2 | `SIGNOFF PASS hor_eco: 29 passed` (run 19, recorded) |
-| Metal change of the base, release 1.2 | `SIGNOFF PASS hor_metal: 29 passed` (run 19, recorded) |
-| Metal change of the late change, release 1.2 | `SIGNOFF PASS hor_eco_metal: 29 passed` (run 19, recorded) |
-| One `make signoff` and `make release` of release 1.2 | not run (see below) |
+| Base revision, release 1.2 | `SIGNOFF PASS hor: 28 passed` (run 19, recorded; run 20 by `make signoff`, record unchanged) |
+| Late change, release 1.2 | `SIGNOFF PASS hor_eco: 29 passed` (run 19, recorded; run 20 by `make signoff`, record unchanged) |
+| Metal change of the base, release 1.2 | `SIGNOFF PASS hor_metal: 29 passed` (run 19, recorded; run 20 by `make signoff`, record unchanged) |
+| Metal change of the late change, release 1.2 | `SIGNOFF PASS hor_eco_metal: 29 passed` (run 19, recorded; run 20 by `make signoff`, record unchanged) |
+| One `make signoff` and `make release` of release 1.2 | both pass (run 20, commit 049cbae, on run 19's build): four SIGNOFF PASS, record unchanged; release PASS at 29, 30, 30 and 30 passed |
 | Release 1.1 | both revisions signed off and their release runs passed (run 17, commit 9ff3027) |
 | Release 1.0 | both revisions signed off and their release runs passed (run 15, commit c601c97) |
 
 `signoff/pending` is empty. Open in release 1.2:
 
-- The four levels were built from an empty build folder on a clean
-  checkout and each was signed off and recorded by its own `signoff run
-  --record` as its build ended (run 19), with every own check run as its
-  make target in the same checkout. One `make signoff` over all four
-  levels and `make release` were not run in this release's time; they
-  are the next work, and release 1.2 is not named until they pass.
+- Run 20's `make signoff` and `make release` ran on run 19's build
+  folder, which was made from an empty folder with the same build
+  inputs; a `make signoff` from an empty folder over all four levels
+  (about five to six hours) was not repeated in run 20.
 - `rtl` of the metal levels, as of the base, rests 16 of 30,044 compare
   points (the lanes' channel tags) on random cycles, which the sign-off
   notes as not a full proof.
@@ -339,7 +344,9 @@ with `--release`. With `SIGNOFF_ARGS=--record` the sign-off runs go one
 after the other on `THREADS` cores. In run 19 the base took 2 h 12 min
 to its views on 8 to 12 threads, the late change 91 minutes and each
 metal level about 40 minutes, beside the sign-off runs (35 to 50 minutes
-each at `-j 5`). `make ci` (through `.ci/run`) took 17 min 30 s on a clean clone of commit a6d37be with an empty HOME, beside run 19's sign-off runs and metal checks.
+each at `-j 5`). In run 20, on that build, `make signoff
+SIGNOFF_ARGS=--record THREADS=14` took 2 h 50 min (own checks about 37
+minutes, then 32 to 35 minutes a level) and `make release` 1 h 49 min (its sign-off runs side by side). `make ci` (through `.ci/run`) took 17 min 30 s on a clean clone of commit a6d37be with an empty HOME, beside run 19's sign-off runs and metal checks.
 
 ## Tools
 
