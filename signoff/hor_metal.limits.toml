@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 96000                  # ceiling: twice the 48,000-cell estimate
+cells = 48000                  # the requirements' estimate; sign-off allows 1.5 times it
 
 [limits]
 ir_drop_pct = 3.0
@@ -61,7 +61,7 @@ input_ns  = [0.0, 0.470]       # hit_ready, as the record links' inputs
 output_ns = [0.0, 0.470]
 
 [[timing.port]]
-name      = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready", "hreadyout", "hrdata", "hresp"]
+name      = ["hresetn", "hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready", "hreadyout", "hrdata", "hresp"]
 modes     = ["func"]
 input_ns  = [0.0, 1.125]
 output_ns = [0.0, 1.125]
