@@ -56,6 +56,7 @@ xprop-fails: $(BUILD)/xprop/xprop.vvp
 -include tests/formal/formal.mk
 -include tests/formal/saturate.mk
 -include eco/metal/metal.mk
+-include tests/sdc_views.mk
 -include tests/formal/sram_gates.mk
 -include tests/formal/gate_mutants.mk
 -include model/model.mk
@@ -99,6 +100,7 @@ BASE_CHECKS = gds views xprop xprop-fails model-test check-floorplan check-floor
 ECO_CHECKS  = eco eco-checks compare-macros compare-macros-fails compare-clock-wires compare-clock-wires-fails \
               hold-cells-eco
 METAL_CHECKS = metal saturate saturate-fails metal-hits-carry metal-checks
+VIEW_CHECKS  = sdc-views sdc-views-fails
 
 .PHONY: hold-cells-base hold-cells-eco
 
@@ -136,14 +138,14 @@ define signoff_levels
 	exit $$rc
 endef
 
-signoff: $(BASE_CHECKS) $(ECO_CHECKS) $(METAL_CHECKS)
+signoff: $(BASE_CHECKS) $(ECO_CHECKS) $(METAL_CHECKS) $(VIEW_CHECKS)
 	$(call signoff_levels,$(SIGNOFF_ARGS))
 
 # A release: the same builds and checks, every level judged against the
 # release bars, with nothing open. A release run compares its figures with
 # runs/signoff.csv and cannot record them: make signoff SIGNOFF_ARGS=--record
 # writes the record first.
-release: $(BASE_CHECKS) $(ECO_CHECKS) $(METAL_CHECKS)
+release: $(BASE_CHECKS) $(ECO_CHECKS) $(METAL_CHECKS) $(VIEW_CHECKS)
 	$(call signoff_levels,--release)
 
 clean:

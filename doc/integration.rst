@@ -267,21 +267,38 @@ bounded by one ``core_clk`` period. Every input is timed as driven by a
 6 Hand-off views
 ================
 
-Each revision, the base one and the late change, is delivered with the
-views listed in the following table.
+Each of the four levels is delivered with the views listed in the
+following table. They are written by ``make views`` to
+``build/flow/views``, by ``make eco`` to ``build/eco/views`` and by
+``make metal`` to ``build/metal/base/views`` and
+``build/metal/eco/views``, with the GDS beside each final database.
 
-============  ==============================================================
-View          Contents
-============  ==============================================================
-GDS           layout of the block
-LEF           abstract with the L-shaped outline, the pins, the M7 supply
-              straps and obstructions over the L on M1 to M7
-Liberty       timing model of the ports at the slow, typical and fast
-              corners, each written with that corner's views alone loaded
-netlist       gate-level Verilog, with the scan chains stitched
-SPEF          parasitics of the routed block
-SDC           constraints of the functional and scan shift modes
-============  ==============================================================
+============  ==================  ==============================================
+View          File                Contents
+============  ==================  ==============================================
+GDS           ``hor.gds``         layout of the block
+LEF           ``hor.lef``         abstract with the L-shaped outline, the pins,
+                                  the M7 supply straps and obstructions over the
+                                  L on M1 to M7
+Liberty       ``hor_slow.lib``,   timing model of the ports at the slow, typical
+              ``hor_typ.lib``,    and fast corners, each written with that
+              ``hor_fast.lib``    corner's views alone loaded
+netlist       ``hor.v``           gate-level Verilog, with the scan chains
+                                  stitched
+SPEF          ``hor.spef``        parasitics of the routed block
+SDC           ``hor_func.sdc``    constraints of the functional mode
+SDC           ``hor_shift.sdc``   constraints of the scan shift mode
+============  ==================  ==============================================
+
+Each SDC view is written from its mode's constraints alone, read as
+sign-off reads them. It holds the clocks, case analysis, exceptions and
+derates, the port budgets of section 5 against the reference register
+nearest the mean clock arrival, the ``BUFx2_ASAP7_75t_L`` driving cell of
+every input and the 5 fF load of every output. The Liberty model is
+written from the functional constraints without the driving cells,
+because the model would otherwise count a clock port's driving cell
+(about 25 ps) into every arc and make hold at the parent look better
+than it is. The parent applies its own drivers to the model's pins.
 
 The late change also comes with a comparison that shows the clock
 network identical in both revisions, and with the count of instances

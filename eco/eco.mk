@@ -26,7 +26,7 @@ ECO_FINAL_INPUTS = $(ECO_BUILD)/hold/hor.odb eco/final.tcl eco/reports.tcl flow/
 ECO_GDS_INPUTS   = $(ECO_BUILD)/final/hor.def flow/gds.tcl flow/settings.tcl
 ECO_VIEWS_INPUTS = $(ECO_BUILD)/final/hor.odb $(ECO_BUILD)/final/hor.spef flow/views.tcl flow/rvt.tcl flow/settings.tcl $(ECO_SDC)
 
-ECO_VIEWS = $(addprefix $(ECO_BUILD)/views/,hor.lef hor.v hor.spef hor.sdc hor_slow.lib hor_typ.lib hor_fast.lib)
+ECO_VIEWS = $(addprefix $(ECO_BUILD)/views/,hor.lef hor.v hor.spef hor_func.sdc hor_shift.sdc hor_slow.lib hor_typ.lib hor_fast.lib)
 
 .PHONY: eco eco-start eco-pins eco-route eco-hold eco-final eco-gds eco-views eco-lef-notch-test
 
@@ -103,12 +103,17 @@ $(ECO_BUILD)/final/hor.gds: $(ECO_BUILD)/gds/inputs.sha
 	$(ECO_ENV) tclsh flow/gds.tcl || { tail -20 $(ECO_BUILD)/gds/stream.log; exit 1; }
 
 # One session for each corner, the slow one first, which also writes the
-# views that do not depend on the corner. The netlist and SPEF are copied
-# with their dates, so every view is touched afterwards.
+# views that do not depend on the corner, then one for the SDC of each mode.
+# The netlist and SPEF are copied with their dates, so every view is touched
+# afterwards.
 $(ECO_VIEWS) &: $(ECO_BUILD)/views/inputs.sha
 	for corner in slow typ fast; do \
 	    $(ECO_ENV) HOR_CORNER=$$corner openroad -no_splash -exit flow/views.tcl > $(ECO_BUILD)/views/views_$$corner.log 2>&1 \
 	        || { tail -40 $(ECO_BUILD)/views/views_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	    $(ECO_ENV) HOR_SDC_SHIFT=eco/hor_eco_shift.sdc HOR_CORNER=slow HOR_MODE=$$mode openroad -no_splash -exit flow/views.tcl \
+	        > $(ECO_BUILD)/views/views_$$mode.log 2>&1 || { tail -40 $(ECO_BUILD)/views/views_$$mode.log; exit 1; }; \
 	done
 	touch $(ECO_VIEWS)
 

@@ -15,7 +15,7 @@ FINAL_INPUTS  = $(FLOW_BUILD)/swap/hor.odb flow/final.tcl flow/rvt.tcl flow/repo
 GDS_INPUTS    = $(FLOW_BUILD)/final/hor.def flow/gds.tcl flow/settings.tcl
 VIEWS_INPUTS  = $(FLOW_BUILD)/final/hor.odb $(FLOW_BUILD)/final/hor.spef flow/views.tcl flow/rvt.tcl flow/settings.tcl $(SDC_FILES)
 
-VIEWS = $(addprefix $(FLOW_BUILD)/views/,hor.lef hor.v hor.spef hor.sdc hor_slow.lib hor_typ.lib hor_fast.lib)
+VIEWS = $(addprefix $(FLOW_BUILD)/views/,hor.lef hor.v hor.spef hor_func.sdc hor_shift.sdc hor_slow.lib hor_typ.lib hor_fast.lib)
 
 .PHONY: cts grt drt fix swap final gds views lef-notch-test final-picture
 
@@ -100,13 +100,17 @@ $(FLOW_BUILD)/final/hor.gds: $(FLOW_BUILD)/gds/inputs.sha
 	$(FLOW_ENV) tclsh flow/gds.tcl || { tail -20 $(FLOW_BUILD)/gds/stream.log; exit 1; }
 
 # One session for each corner, the slow one first, which also writes the
-# views that do not depend on the corner. The netlist and SPEF are copied
-# with their dates, so every view is touched afterwards, or make would
-# write the views again at each call.
+# views that do not depend on the corner, then one for the SDC of each mode.
+# The netlist and SPEF are copied with their dates, so every view is touched
+# afterwards, or make would write the views again at each call.
 $(VIEWS) &: $(FLOW_BUILD)/views/inputs.sha
 	for corner in slow typ fast; do \
 	    $(FLOW_ENV) HOR_CORNER=$$corner openroad -no_splash -exit flow/views.tcl > $(FLOW_BUILD)/views/views_$$corner.log 2>&1 \
 	        || { tail -40 $(FLOW_BUILD)/views/views_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	    $(FLOW_ENV) HOR_CORNER=slow HOR_MODE=$$mode openroad -no_splash -exit flow/views.tcl > $(FLOW_BUILD)/views/views_$$mode.log 2>&1 \
+	        || { tail -40 $(FLOW_BUILD)/views/views_$$mode.log; exit 1; }; \
 	done
 	touch $(VIEWS)
 

@@ -5,6 +5,8 @@
 # Run once for each corner, HOR_CORNER=slow, then typ, then fast. With two
 # corners in one session the fast view takes the slow clock-to-output, which
 # hides hold misses at the parent, so each session loads one corner only.
+# HOR_MODE=func or shift writes that mode's SDC instead, in a session of its
+# own, since the Liberty model below drops the driving cells.
 
 source flow/settings.tcl
 source flow/rvt.tcl
@@ -29,6 +31,27 @@ read_db $build/final/$design.odb
 read_spef $build/final/$design.spef
 
 # ----------------------------------------------------------------
+# SDC of one mode
+# ----------------------------------------------------------------
+
+# Each mode's constraints are read as sign-off reads them, unchanged, with
+# their driving cells and loads. The SPEF is read again after the SDC, so
+# that the reference registers of the port budgets are chosen on the
+# extracted clock tree.
+set sdc_shift [expr {[info exists ::env(HOR_SDC_SHIFT)] ? $::env(HOR_SDC_SHIFT) : "constraints/hor_shift.sdc"}]
+
+if {[info exists ::env(HOR_MODE)]} {
+    set mode $::env(HOR_MODE)
+    set mode_sdc [dict get [dict create func $sdc_func shift $sdc_shift] $mode]
+    unset ::hor_flow
+    set ::clock_tree_built 1
+    read_constraints $mode_sdc
+    read_spef $build/final/$design.spef
+    write_sdc -no_timestamp $out/${design}_$mode.sdc
+    exit
+}
+
+# ----------------------------------------------------------------
 # Liberty
 # ----------------------------------------------------------------
 
@@ -48,12 +71,11 @@ if {$corner ne [lindex $corners 0]} {
 }
 
 # ----------------------------------------------------------------
-# SDC, netlist and SPEF
+# Netlist and SPEF
 # ----------------------------------------------------------------
 
 # The remaining views do not depend on the corner and are written with the
 # first one.
-write_sdc -no_timestamp $out/$design.sdc
 file copy -force $build/final/$design.v    $out/$design.v
 file copy -force $build/final/$design.spef $out/$design.spef
 

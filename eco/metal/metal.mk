@@ -17,6 +17,8 @@ METAL_START_base := build/flow/final
 METAL_START_eco  := build/eco/final
 METAL_SDC_base   := constraints/hor_func.sdc
 METAL_SDC_eco    := eco/hor_eco_func.sdc
+METAL_SHIFT_base := constraints/hor_shift.sdc
+METAL_SHIFT_eco  := eco/hor_eco_shift.sdc
 
 .PHONY: metal-sources metal-synth metal metal-base metal-eco metal-checks metal-lef-notch-test \
         compare-wires compare-wires-fails compare-masks compare-masks-fails metal-scan-shift
@@ -97,15 +99,22 @@ $(METAL_BUILD)/$(1)/final/hor.gds: $(METAL_BUILD)/$(1)/gds/inputs.sha
 	HOR_BUILD=$(METAL_BUILD)/$(1) tclsh flow/gds.tcl || { tail -20 $(METAL_BUILD)/$(1)/gds/stream.log; exit 1; }
 
 $(METAL_BUILD)/$(1)/views/inputs.sha: $(METAL_BUILD)/$(1)/final/hor.odb flow-stamp
-	$$(call stamp,$(METAL_BUILD)/$(1)/final/hor.odb $(METAL_BUILD)/$(1)/final/hor.spef flow/views.tcl flow/rvt.tcl flow/settings.tcl $(METAL_SDC_$(1)))
+	$$(call stamp,$(METAL_BUILD)/$(1)/final/hor.odb $(METAL_BUILD)/$(1)/final/hor.spef flow/views.tcl flow/rvt.tcl flow/settings.tcl \
+	    $(METAL_SDC_$(1)) $(METAL_SHIFT_$(1)) $(wildcard constraints/*.sdc))
 
-# One session for each corner, as for the revisions themselves.
-$(addprefix $(METAL_BUILD)/$(1)/views/,hor.lef hor.v hor.spef hor.sdc hor_slow.lib hor_typ.lib hor_fast.lib) &: $(METAL_BUILD)/$(1)/views/inputs.sha
+# One session for each corner and one for the SDC of each mode, as for the
+# revisions themselves.
+$(addprefix $(METAL_BUILD)/$(1)/views/,hor.lef hor.v hor.spef hor_func.sdc hor_shift.sdc hor_slow.lib hor_typ.lib hor_fast.lib) &: $(METAL_BUILD)/$(1)/views/inputs.sha
 	for corner in slow typ fast; do \
 	    HOR_BUILD=$(METAL_BUILD)/$(1) HOR_SDC=$(METAL_SDC_$(1)) HOR_CORNER=$$$$corner openroad -no_splash -exit flow/views.tcl \
 	        > $(METAL_BUILD)/$(1)/views/views_$$$$corner.log 2>&1 || { tail -40 $(METAL_BUILD)/$(1)/views/views_$$$$corner.log; exit 1; }; \
 	done
-	touch $(addprefix $(METAL_BUILD)/$(1)/views/,hor.lef hor.v hor.spef hor.sdc hor_slow.lib hor_typ.lib hor_fast.lib)
+	for mode in func shift; do \
+	    HOR_BUILD=$(METAL_BUILD)/$(1) HOR_SDC=$(METAL_SDC_$(1)) HOR_SDC_SHIFT=$(METAL_SHIFT_$(1)) HOR_CORNER=slow HOR_MODE=$$$$mode \
+	        openroad -no_splash -exit flow/views.tcl \
+	        > $(METAL_BUILD)/$(1)/views/views_$$$$mode.log 2>&1 || { tail -40 $(METAL_BUILD)/$(1)/views/views_$$$$mode.log; exit 1; }; \
+	done
+	touch $(addprefix $(METAL_BUILD)/$(1)/views/,hor.lef hor.v hor.spef hor_func.sdc hor_shift.sdc hor_slow.lib hor_typ.lib hor_fast.lib)
 
 $(METAL_BUILD)/$(1)/paths/inputs.sha: $(METAL_BUILD)/$(1)/final/hor.odb flow-stamp
 	$$(call stamp,$(METAL_BUILD)/$(1)/final/hor.odb $(METAL_BUILD)/$(1)/final/hor.spef eco/metal/paths.tcl $(METAL_COMMON) $(METAL_SDC_$(1)))
@@ -116,7 +125,7 @@ $(METAL_BUILD)/$(1)/paths/paths.txt: $(METAL_BUILD)/$(1)/paths/inputs.sha
 	    > $(METAL_BUILD)/$(1)/paths/paths.log 2>&1 || { tail -40 $(METAL_BUILD)/$(1)/paths/paths.log; exit 1; }
 	@cat $$@
 
-metal-$(1): $(METAL_BUILD)/$(1)/final/hor.gds $(addprefix $(METAL_BUILD)/$(1)/views/,hor.lef hor.v hor.spef hor.sdc hor_slow.lib hor_typ.lib hor_fast.lib) \
+metal-$(1): $(METAL_BUILD)/$(1)/final/hor.gds $(addprefix $(METAL_BUILD)/$(1)/views/,hor.lef hor.v hor.spef hor_func.sdc hor_shift.sdc hor_slow.lib hor_typ.lib hor_fast.lib) \
             $(METAL_BUILD)/$(1)/paths/paths.txt
 endef
 
