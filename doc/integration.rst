@@ -107,20 +107,20 @@ the span given.
 =====  ===============================================  =====  ========  ==============================
 Edge   Ports, in order                                  Pins   Layers    Span
 =====  ===============================================  =====  ========  ==============================
-west   records of lanes 0 to 5, the boundary link,      1,321  M4, M6    y 174.44 down to 1.60,
+west   records of lanes 0 to 5, the boundary link,      1,321  M4, M6    y 175.50 down to 1.60,
        records of lanes 6 to 15                                          about 7.6 pins per um
 south  ``scan_en``, ``test_mode``, ``scan_in``,         34     M5, M7    x 1.60 to 44.37
        ``scan_out``
-south  ``core_rst_n``, ``core_clk``                     2      M5, M7    x 49.37 and 50.37
-south  descriptor link                                  66     M5, M7    x 54.37 to 89.07
-south  ``hclk``, ``hresetn`` and the AHB-Lite slave     88     M5, M7    x 94.58 to 172.84
-east   hit link                                         66     M4, M6    y 112.48 down to 102.48
+south  ``core_rst_n``, ``core_clk``                     2      M5, M7    x 49.36 and 50.38
+south  descriptor link                                  66     M5, M7    x 54.35 to 89.04
+south  ``hclk``, ``hresetn`` and the AHB-Lite slave     88     M5, M7    x 94.57 to 173.90
+east   hit link                                         66     M4, M6    y 113.00 down to 102.99
 =====  ===============================================  =====  ========  ==============================
 
 The record pins of lane k are ``rec_valid[k]``, ``rec_ready[k]`` and
 ``rec_data`` bits 64k to 64k+63, in that order. In the base revision the
-hit pins lie on the east edge just below the notch, 2 to 12 um below the
-level of the notch floor.
+hit pins lie on the east edge just below the notch, about 2 to 12 um
+below the level of the notch floor.
 
 In the late-change revision the 66 hit pins move to the notch floor, and
 every other pin stays where the table above puts it. The following table
@@ -129,7 +129,7 @@ gives the hit pins of both revisions.
 ==============  ===============================  =====  ======  ================================
 Revision        Edge                             Pins   Layer   Span
 ==============  ===============================  =====  ======  ================================
-base            east, below the notch            66     M4, M6  y 112.48 down to 102.48
+base            east, below the notch            66     M4, M6  y 113.00 down to 102.99
 late change     notch floor (y 115.02, facing    66     M5      x 162.78 to 176.60, one pin on
                 north into the notch)                           every fourth M5 track, clear of
                                                                 the M5 supply straps

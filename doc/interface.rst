@@ -74,7 +74,9 @@ and the chains are stitched by the flow after placement.
 Each valid/ready link transfers one beat at a rising ``core_clk`` edge at
 which valid and ready are both high. The sender must hold valid and the
 beat stable until that edge. The block may raise and lower a ready at any
-time, and it does not wait for valid before raising a ready. Once
+time, and it does not wait for valid before raising a ready. Outside a
+core reset, ``rec_ready[k]`` falls only while lane k has taken 128 or
+more records of blocks that have not yet retired. Once
 ``hit_valid`` is high, the block holds it and ``hit_data`` stable until
 the transfer, except when the core reset asserts. ``bnd_ready`` rises at
 the first ``core_clk`` edge after the core leaves reset and stays high
@@ -226,9 +228,16 @@ retired, all four of its boundary parts have been written, S(n) has been
 read for the boundary into block n or that boundary was suppressed, and
 P(n) has been read for the boundary out of block n or that boundary was
 suppressed. Slots are freed in sequence order. ``desc_ready`` stays low
-while the next block's slot is not free. The boundary out of block n is
-judged only once descriptor n+1 has been taken, so the slot of the last
-block sent stays held until a further descriptor comes.
+while the next block's slot is not free, and it rises within three
+``core_clk`` edges of the last of these conditions, a vector counting as
+read at the load of its boundary. A part is written when its beat leaves
+the boundary write queue. A taken beat is held there for at most 63
+cycles, one behind an older beat for the same vector memory and one for
+each stitch read of that memory that goes first, which is two for each of
+the at most 31 boundaries that the held slots let the stitch read without
+the beat. The boundary out of block n is judged only once descriptor n+1
+has been taken, so the slot of the last block sent stays held until a
+further descriptor comes.
 
 A block retires at the ordering decision that takes its last record or
 straddle hit, before its hits reach the hit link. When descriptor n+32
@@ -248,8 +257,9 @@ cycles in which ``hit_ready`` is high and the next hit due is available
 inside the block, for blocks that average at least 4 output hits over
 every 2 consecutive blocks. A hit is available once its record has been
 taken on the record link, and a straddle hit once the first record of
-its block has been taken. The average is counted in decision cycles. A
-block with h output hits needs max(1, h) of them, so a block with no
+its block has been taken. The record latency and the waits for boundary
+parts count against the rate. The average is counted in decision cycles.
+A block with h output hits needs max(1, h) of them, so a block with no
 hits counts as one, and every 2 consecutive blocks must need at least 8
 together. For a series whose records and boundary parts have been taken
 ahead, the hit link is then idle exactly once for each block with no
@@ -265,7 +275,8 @@ Where the records and boundary parts are taken as they arrive, at the
 full rate of the links, the hit link idles only for the reasons above,
 and a few cycles more at an average of exactly 4 hits. The testbench's
 series of blocks alternating 7 and 1 or 6 and 2 hits then run at 0.995
-hits per cycle or more.
+hits per cycle or more. Each series is 256 blocks, streamed behind a
+lead-in of 24 blocks of 4 to 20 hits that the rate does not count.
 
 Just outside the window the base offsets are the limit. They are read
 one per 3 cycles, and the base of block n+4 only once block n retires,
@@ -431,9 +442,11 @@ wrap, except OFFSET_ERR and SHORT in the metal revisions, which saturate
 (section 6.3). HITS counts the transfers on the hit link, and STRADDLES
 those of them with ``straddle`` set. RECORDS counts every record taken,
 empty-block records included. BLOCKS counts retired blocks, OFFSET_ERR
-the drops of section 3.3, and SHORT the short blocks of section 3.2. A
-count is updated within two ``core_clk`` edges of the transfer that it
-counts.
+the drops of section 3.3, and SHORT the short blocks of section 3.2.
+HITS, STRADDLES and RECORDS are updated within two ``core_clk`` edges of
+the transfer that they count, SHORT within three edges of the descriptor
+transfer that reveals the short block, and BLOCKS and OFFSET_ERR before
+any hit of a later block is handed out.
 
 A read of HITS_LO returns bits 31 to 0 of HITS and, at the same
 ``core_clk`` edge, copies bits 47 to 32 into the snapshot that HITS_HI
@@ -490,20 +503,25 @@ An ERROR response takes two cycles. In the first ``hreadyout`` is low and
 previous value for a write and for an ERROR. The responses are listed in
 the following table.
 
-=====================================  ==============  ========  ====================
-Transfer                               Wait states     Response  Effect
-=====================================  ==============  ========  ====================
-Read of ID, INFO or STATE              0               OKAY      data
-Write of ID, INFO or STATE             0               OKAY      none
-Core register, core out of reset       6 to 10         OKAY      read or write
-``hsize`` not 010                      1               ERROR     none
-``haddr[1:0]`` not 00                  1               ERROR     none
-Unmapped address                       1               ERROR     none
-Core register while STATE.core_reset   1               ERROR     none
+=====================================  ===============================  ========  ====================
+Transfer                               Wait states                      Response  Effect
+=====================================  ===============================  ========  ====================
+Read of ID, INFO or STATE              0                                OKAY      data
+Write of ID, INFO or STATE             0                                OKAY      none
+Core register, core out of reset       6 to 10 at the nominal clocks    OKAY      read or write
+                                       when the address phase is at
+                                       least 3 ``hclk`` edges after
+                                       the previous core register
+                                       access completed, more
+                                       otherwise (section 8.3)
+``hsize`` not 010                      1                                ERROR     none
+``haddr[1:0]`` not 00                  1                                ERROR     none
+Unmapped address                       1                                ERROR     none
+Core register while STATE.core_reset   1                                ERROR     none
 is 1
-Core register when the core reset      any             ERROR or  section 9
-meets the bridge access                                OKAY
-=====================================  ==============  ========  ====================
+Core register when the core reset      any                              ERROR or  section 9
+meets the bridge access                                                 OKAY
+=====================================  ===============================  ========  ====================
 
 The unmapped addresses are 0x00C, 0x018, 0x01C, 0x03C to 0x0FC,
 LENGTH[p] for p at or above ``PATTERNS``, and 0x200 to 0xFFC.
@@ -524,9 +542,13 @@ states for a core register.
 
 ``core_clk`` runs at 850 MHz (1.176 ns). ``hclk`` runs at up to 400 MHz
 (2.5 ns), is asynchronous to ``core_clk`` and may have any phase against
-it. Both clocks must run while either reset is asserted. In scan shift
-both clocks run at 100 MHz, as the Rombowline-HOR block specification,
-section 6.3, gives.
+it. Both clocks must run while either reset is asserted. Outside reset,
+either clock may stop and restart at any time, also during a core
+register access, whose handshake then waits for the stopped side. While
+``core_clk`` is stopped, no beat is transferred and an access to a core
+register is held in wait states until ``core_clk`` runs again. In scan
+shift both clocks run at 100 MHz, as the Rombowline-HOR block
+specification, section 6.3, gives.
 
 8.2 Core reset
 --------------
@@ -576,10 +598,10 @@ The data-phase cycles of a transfer are counted from 0 here, cycle 0
 being the ``hclk`` cycle that follows its address-phase edge. The bridge
 request of a core register access rises at the end of cycle 1, at the
 second ``hclk`` edge after the address phase, when the address phase is
-at least 3 ``hclk`` edges after the end of the previous core register
-access. Otherwise the request waits for the handshake of that access to
-end, and it rises no later than the 5th ``hclk`` edge after the end of
-that access.
+at least 3 ``hclk`` edges after the ``hclk`` edge at which the previous
+core register access completed. Otherwise the request waits for the
+handshake of that access to end, and it rises no later than the 5th
+``hclk`` edge after the edge at which that access completed.
 
 No request is raised at an edge at which ``hresetn`` is low. An access
 is therefore dropped when ``hresetn`` is low at the edge at which its

@@ -157,7 +157,9 @@ Edge  Step
 9     first straddle hit, or the done marker, at the straddle FIFO
 ====  ====================================================================
 
-The merge can take the entry at edge 10. Where the parts of the next
+The merge can take the entry at edge 10. A record that goes before the
+first straddle hit, or any record other than an empty-block record behind
+a lone done marker, can be taken at edge 9. Where the parts of the next
 boundary are already present, its reads start in the cycle of the S
 reads, so its P halves are read at edge 5 and captured at edge 6, the
 load edge of the boundary before, and it is loaded at edge 8.
@@ -536,12 +538,14 @@ The two modes are ``func`` and ``shift``. In ``shift``, ``test_mode``
 and ``scan_en`` are 1, every clock gate is open and both clock ports run
 at 100 MHz. ``test_mode`` bypasses both reset synchronizers, so that the
 core reset and the port gates follow ``core_rst_n``. When ``test_mode``
-falls, both return to their synchronizers at once. If it falls within
-two ``core_clk`` edges of a release of ``core_rst_n``, every ready and
-``hit_valid`` falls with it and stays low until both synchronizers have
-released. The flow leaves ``scan_en`` and ``test_mode`` free, so that
-shift paths get hold repair, and the sign-off modes set them by case
-analysis. Hold is timed in both modes at the FF corner.
+falls, both return to their synchronizers at once. If it falls before
+the second rising ``core_clk`` edge after a release of ``core_rst_n``,
+or before the third where the release falls within a synchronizer's
+recovery window, every ready and ``hit_valid`` falls with it and stays
+low until both synchronizers have released. The flow leaves ``scan_en``
+and ``test_mode`` free, so that shift paths get hold repair, and the
+sign-off modes set them by case analysis. Hold is timed in both modes at
+the FF corner.
 
 6.4 Scan and clock gating
 -------------------------
