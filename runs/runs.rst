@@ -42,6 +42,7 @@ Run   Commit     Stage reached             WNS (ps)  TNS (ps)    Hold (ps)  Over
 19    a6d37be    metal change, sign-off    +109.5    0           +10.4      0         0      15,533
 19    a6d37be    late change's metal       +109.5    0           +10.4      0         0      15,533
 20    049cbae    release 1.2, four PASS    +109.5    0           +10.4      0         0      15,533
+21    cdbf29c    four levels, four PASS    +109.5    0           +10.4      0         0      15,533
 ====  =========  ========================  ========  ==========  =========  ========  =====  ===========
 
 Run 05 is the placement of the frozen RTL, the database from which the
@@ -55,8 +56,8 @@ core. Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``11_sram_early_clock.rst``, ``12_uneven_rate.rst``,
 ``13_signoff.rst``, ``14_late_change.rst``, ``15_release.rst``,
 ``16_release_1_1.rst``, ``17_release_1_1_signoff.rst``,
-``18_metal_dry_run.rst``, ``19_release_1_2.rst`` and
-``20_release_1_2_signoff.rst``. From run 07 on, WNS and hold are the sign-off's where
+``18_metal_dry_run.rst``, ``19_release_1_2.rst``,
+``20_release_1_2_signoff.rst`` and ``21_views_and_limits.rst``. From run 07 on, WNS and hold are the sign-off's where
 it ran, else the final stage's, and hold is the worst of all corners.
 
 Run 10 repaired hold on run 07's routed database with new delay cells and
@@ -107,3 +108,9 @@ the four levels and signed off all four (PASS; the record it wrote is
 run 19's, byte for byte), and ``make release`` then passed all four at
 the release bars. No stage was rebuilt, since no build input changed
 after a6d37be.
+
+Run 21 rebuilt all four levels from an empty build folder on a clean
+checkout of commit cdbf29c, with one SDC view per mode at every level
+and the sign-off limits at the requirements' cell ceiling and
+``hresetn`` budget, and signed off each level with ``--record``. The
+layout's inputs are run 19's, and every recorded figure repeated.

@@ -21,22 +21,25 @@ each, so it has four levels:
 | `hor_metal` | the metal-only change on the final database of `hor` | OFFSET_ERR and SHORT saturate at 0xFFFFFFFF, ID 0x484F5202 |
 | `hor_eco_metal` | the same change by the same script on the final database of `hor_eco` | as `hor_metal` |
 
-Release 1.2 is commit 049cbae. All four levels were built from an
-empty build folder on a clean checkout (run 19, build inputs of commit
-a6d37be). On a clean checkout of 049cbae with that build, one `make
-signoff SIGNOFF_ARGS=--record` (run 20) ran every own check of the four
+Release 1.2 is commit 049cbae (runs 19 and 20). On top of it, the head
+of main gives every level one SDC view per mode, `hor_func.sdc` and
+`hor_shift.sdc`, each holding that mode's constraints as signed off,
+with the driving cell of every input and the load of every output
+(integration notes, section 6), and signs off against a cell ceiling of
+48,000 cells (72,000 synthesized cells at sign-off's ratio of 1.5) and
+an `hresetn` budget of 1,125 ps. The layout of every level is release
+1.2's. Run 21 built all four levels from an empty build folder on a
+clean checkout of commit cdbf29c, ran every own check of the four
 levels, each passing and each failing on its broken input, and signed
-off all four:
+off each with `--record`:
 `SIGNOFF PASS hor: 28 passed`,
 `SIGNOFF PASS hor_eco: 29 passed`,
 `SIGNOFF PASS hor_metal: 29 passed` and
-`SIGNOFF PASS hor_eco_metal: 29 passed`,
-each figure written to `runs/signoff.csv` equal to run 19's record. `make release` then passed all four at the
-release bars (`SIGNOFF PASS` at 29, 30, 30 and 30 passed, each figure
-equal to the record). No stage was rebuilt in run 20, since no
-build input changed after a6d37be (`runs/20_release_1_2_signoff.rst`).
-The figures below come from run 19; run 20 repeated its sign-off figures
-and the counts of the own checks.
+`SIGNOFF PASS hor_eco_metal: 29 passed`.
+The record that the four runs wrote to `runs/signoff.csv` is byte for
+byte run 19's, so every figure below repeats in run 21
+(`runs/21_views_and_limits.rst`). Every ECO and metal-change script in
+the tree is used by the build of its level.
 
 Release 1.1 (commit 9ff3027, run 17) and release 1.0 (commit c601c97)
 stay as released and buildable from their commits.
@@ -247,25 +250,39 @@ SDC), and the LEF notch test passes on both.
 | RTL | frozen for release 1.1 at 9508ac3 (before: 11c0eec, first b9a0d1c); the changes and their reasons are in the specification, section 12. The metal levels' change is a patch in `eco/metal/` applied to a copy |
 | Testbench | the release 1.0 bench, unchanged: 12 runs, all pass; the metal levels' expectations of ID and the two error counters are a patch in `eco/metal/`, and the patched bench passes its 12 runs on the patched RTL |
 | Function sign-off (lock, design, bench, coverage, mutants, gatesim) | passes; the mutants check leaves two mutants of the read gate enable, proved equal at the ports by `gate-mutants` |
-| Base revision, release 1.2 | `SIGNOFF PASS hor: 28 passed` (run 19, recorded; run 20 by `make signoff`, record unchanged) |
-| Late change, release 1.2 | `SIGNOFF PASS hor_eco: 29 passed` (run 19, recorded; run 20 by `make signoff`, record unchanged) |
-| Metal change of the base, release 1.2 | `SIGNOFF PASS hor_metal: 29 passed` (run 19, recorded; run 20 by `make signoff`, record unchanged) |
-| Metal change of the late change, release 1.2 | `SIGNOFF PASS hor_eco_metal: 29 passed` (run 19, recorded; run 20 by `make signoff`, record unchanged) |
+| Base revision | `SIGNOFF PASS hor: 28 passed` (run 21, recorded, commit cdbf29c; release 1.2 in runs 19 and 20) |
+| Late change | `SIGNOFF PASS hor_eco: 29 passed` (run 21, recorded, commit cdbf29c; release 1.2 in runs 19 and 20) |
+| Metal change of the base | `SIGNOFF PASS hor_metal: 29 passed` (run 21, recorded, commit cdbf29c; release 1.2 in runs 19 and 20) |
+| Metal change of the late change | `SIGNOFF PASS hor_eco_metal: 29 passed` (run 21, recorded, commit cdbf29c; release 1.2 in runs 19 and 20) |
+| Hand-off SDC views | one per mode at every level, checked against the signed-off constraints by `sdc-views` (run 21) |
 | One `make signoff` and `make release` of release 1.2 | both pass (run 20, commit 049cbae, on run 19's build): four SIGNOFF PASS, record unchanged; release PASS at 29, 30, 30 and 30 passed |
 | Release 1.1 | both revisions signed off and their release runs passed (run 17, commit 9ff3027) |
 | Release 1.0 | both revisions signed off and their release runs passed (run 15, commit c601c97) |
 
-`signoff/pending` is empty. Open in release 1.2:
+`signoff/pending` is empty. Open:
 
-- Run 20's `make signoff` and `make release` ran on run 19's build
-  folder, which was made from an empty folder with the same build
-  inputs; a `make signoff` from an empty folder over all four levels
-  (about five to six hours) was not repeated in run 20.
+- Run 21 built every level from an empty build folder and signed off
+  each, but by stage targets and one `signoff run --record` a level, not
+  by one `make signoff`. `make release` ran every own check and passed
+  `hor_eco` and `hor_metal` at the release bars (30 passed each), but
+  its four side-by-side sign-off runs outgrew the machine's 47 GB in
+  their routing checks and two tile processes were ended by the kernel.
+  `hor` (29 passed) and `hor_eco_metal` (30 passed) passed the release
+  bars in their own `signoff run --release`, two side by side.
 - `rtl` of the metal levels, as of the base, rests 16 of 30,044 compare
   points (the lanes' channel tags) on random cycles, which the sign-off
   notes as not a full proof.
 - The metal route works through the whole die in every iteration of the
-  detailed router, so a change of 28 nets takes 30 minutes on 12 threads.
+  detailed router, so a change of 28 nets takes a full detailed route,
+  14 minutes on 12 threads and about 22 GB in run 21. Two such routes
+  do not fit side by side in 47 GB.
+- The interface specification, section 3.5, and the block
+  specification, section 3.3, give one base-offset read per 3 cycles,
+  while a simulation of the RTL read them at most one per 4 cycles; the
+  idle-cycle table still matches the bench. The wait states of a core
+  register, 6 to 10 in the table of the interface specification,
+  section 7, are 6 at the nominal clocks where each synchronizer
+  resolves at its first edge, so the table's range is a loose bound.
 
 Also open, but not a miss of a check:
 
@@ -311,6 +328,7 @@ fail on a broken input in its `-fails` target.
 | Every net's wire outside the metal change equal to its start's, both metal levels | `compare-wires` | a copy with one signal wire drawn a track east |
 | GDS of each metal level against its start's, layer by layer; no layer below M1 may differ | `compare-masks` | a copy with one cell moved by a site |
 | Scan shift through all 16 chains of both metal netlists | `metal-scan-shift` | as `scan-shift` |
+| SDC views of each level hold both modes as signed off: clocks, case analysis, driving cells, loads, port budgets, derates, exceptions | `sdc-views` | the former functional view without driving cells alone, a view without driving cells, a shift view holding the functional constraints, `hresetn` without a budget |
 
 Skew and insertion delay at the port registers are measured by the
 sign-off's `clocks` check, so no own script repeats it; each flow stage
@@ -341,12 +359,17 @@ database, under `build/metal`). `make signoff` builds all four levels
 from a clean checkout, runs the own checks of each and then `signoff run`
 on the four configurations side by side; `make release` does the same
 with `--release`. With `SIGNOFF_ARGS=--record` the sign-off runs go one
-after the other on `THREADS` cores. In run 19 the base took 2 h 12 min
-to its views on 8 to 12 threads, the late change 91 minutes and each
-metal level about 40 minutes, beside the sign-off runs (35 to 50 minutes
-each at `-j 5`). In run 20, on that build, `make signoff
-SIGNOFF_ARGS=--record THREADS=14` took 2 h 50 min (own checks about 37
-minutes, then 32 to 35 minutes a level) and `make release` 1 h 49 min (its sign-off runs side by side). `make ci` (through `.ci/run`) took 17 min 30 s on a clean clone of commit a6d37be with an empty HOME, beside run 19's sign-off runs and metal checks.
+after the other on `THREADS` cores. Each level's views (LEF, Liberty at
+SS, TT and FF, netlist, SPEF, and the SDC of each mode) are written by
+`make views`, `make eco` and `make metal`. In run 21, from an empty
+build folder, the base took 65 minutes to its GDS on 8 threads (12 for
+the routed repair), the late change 22 minutes and each metal level 16
+minutes, the own checks of the four levels about 29 minutes in three
+groups, and each
+sign-off run 22 to 27 minutes at `-j 4` or `-j 5`. A detailed route
+takes about 22 GB, so the two metal routes ran one after the other.
+`make ci` (through `.ci/run`) took 9 min 43 s on a clean clone of commit
+2335bdb with an empty HOME.
 
 ## Tools
 
