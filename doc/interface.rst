@@ -279,7 +279,7 @@ hits per cycle or more. Each series is 256 blocks, streamed behind a
 lead-in of 24 blocks of 4 to 20 hits that the rate does not count.
 
 Just outside the window the base offsets are the limit. They are read
-one per 3 cycles, and the base of block n+4 only once block n retires,
+one per 4 cycles, and the base of block n+4 only once block n retires,
 so a run of two blocks of 1 hit still costs nothing and a run of three
 costs idle cycles. The following table gives the idle cycles of a few
 mixes. Each was run as one series of blocks, with all of their records and boundary parts taken before
@@ -532,7 +532,8 @@ two clocks. At the nominal frequencies it is 6 to 8 where each
 synchronizer resolves at its first edge, and one more for each that
 resolves late. It is longer for the first core access after an
 ``hresetn`` (section 8.3). Verification must accept any number of wait
-states for a core register.
+states for a core register where the condition of the table's row does
+not hold, and for the first core register access after an ``hresetn``.
 
 8 Clocks and resets
 ===================

@@ -195,7 +195,7 @@ base read           block n retires, base of n+4 loaded          5      cycles o
 
 The channel refill and the walk release therefore never hold the
 decision while the blocks' records and boundary parts are in. The base
-read is one read per 3 cycles into four entries (section 4.5), so the
+read is one read per 4 cycles into four entries (section 4.5), so the
 bases keep up while every 2 consecutive blocks need at least 8 decision
 cycles together, and also through a run of two 1-cycle blocks, but not
 through a run of three. The stitch spends 4 cycles on each vector SRAM

@@ -276,13 +276,6 @@ SDC), and the LEF notch test passes on both.
   detailed router, so a change of 28 nets takes a full detailed route,
   14 minutes on 12 threads and about 22 GB in run 21. Two such routes
   do not fit side by side in 47 GB.
-- The interface specification, section 3.5, and the block
-  specification, section 3.3, give one base-offset read per 3 cycles,
-  while a simulation of the RTL read them at most one per 4 cycles; the
-  idle-cycle table still matches the bench. The wait states of a core
-  register, 6 to 10 in the table of the interface specification,
-  section 7, are 6 at the nominal clocks where each synchronizer
-  resolves at its first edge, so the table's range is a loose bound.
 
 Also open, but not a miss of a check:
 
